@@ -1,0 +1,440 @@
+Girder-MDX specification
+========================
+
+Girder-MDX is the MIMO demultiplexer of a cascaded radar processor. The
+front end has 12 transmitters and 16 receivers. Every transmitter fires on
+every chirp with its own pseudorandom start offset, so every receiver's
+128-chirp range-FFT column holds all twelve transmitter streams on top of
+each other. For each column and transmitter, the block removes that
+transmitter's offset phases, transforms the column with a 128-point Doppler
+FFT, picks the strongest targets, and in two further passes cancels them from
+the column in place. The angle stage receives each transmitter's Doppler
+spectrum with its strong targets restored.
+
+The block is built in ASAP7 at 1.06 GHz (943 ps). The top level, ``mdx_top``,
+holds eight copies of one hardened partition, ``mdx_part``, on a central spine.
+Partition p serves receivers 2p and 2p+1.
+
+The register and port view that you need to drive the block is in the
+interface document (Girder-MDX interface). This document defines what the
+block computes, exactly enough to build a bit-accurate model, and how it is
+built.
+
+Frame, tiles and columns
+------------------------
+
+A frame holds 256 range bins of 128 chirps for each of the 16 receivers. The
+input delivers range bins in tiles of four. A column is the 128 chirps of one
+receiver at one range bin, so each partition processes eight columns a tile
+and 512 columns a full frame. The number of tiles in a frame is set by the
+``FRAME_TILES`` register (1 to 64) so that short frames can be run.
+
+Input order
+~~~~~~~~~~~
+
+Each 256-bit input beat carries one 32-bit sample for each partition, with
+``in_data[32p+31:32p]`` going to partition p. A tile is 1,024 beats in this
+order:
+
+.. code-block:: text
+
+   for chirp n in 0 .. 127
+     for local receiver r in 0, 1        (receiver 2p + r)
+       for range bin j in 0 .. 3          (global bin 4 * tile + j)
+         one beat
+
+So beat b of a tile carries chirp ``b / 8``, local receiver ``(b / 4) % 2``
+and bin ``b % 4``. A sample is ``{Q[15:0], I[15:0]}`` in two's complement.
+The first beat of a frame is marked by ``in_first``.
+
+Column schedule
+~~~~~~~~~~~~~~~
+
+The eight columns of a tile are processed in the order ``c = 2 j + r``, so
+column c is range bin ``j = c / 2`` of local receiver ``r = c % 2``. All eight
+partitions process the same (j, r) in the same cycle.
+
+A column is processed in three passes. Pass 0 detects, passes 1 and 2 cancel.
+Each pass has twelve sweeps, one per transmitter in the order 0 to 11, and a
+sweep streams the column's 128 samples at one sample a cycle. A column
+therefore takes at least 36 x 128 = 4,608 cycles. The limit is 6,400 cycles a
+column (3.28 M cycles for a full frame), which leaves about 48 cycles a sweep
+for gaps.
+
+A sweep's 128 samples are issued on consecutive cycles without a stall. A
+new sweep starts only on the read phase of the tile buffer, so the distance
+between two sweep starts is always even and at least 128 cycles.
+
+Processing of one column
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arithmetic below is exact. It is the contract between the RTL and the
+reference model. The helper operations are:
+
+``rnd(v, s)``
+   ``floor((v + 2^(s-1)) / 2^s)`` for s > 0, and v for s = 0. This rounds
+   half up and is an add followed by an arithmetic right shift.
+
+``sat16(v)``
+   v limited to the range -32,768 to 32,767.
+
+``cmul(a, b, s)``
+   The complex product rounded per component:
+   ``re = rnd(a.re * b.re - a.im * b.im, s)``,
+   ``im = rnd(a.re * b.im + a.im * b.re, s)``.
+
+``cmulc(a, b, s)``
+   The product with the conjugate of b:
+   ``re = rnd(a.re * b.re + a.im * b.im, s)``,
+   ``im = rnd(a.im * b.re - a.re * b.im, s)``.
+
+``T[m]``
+   The twiddle table for m in 0 to 127:
+   ``T[m].re = floor(16384 cos(2 pi m / 128) + 0.5)`` and
+   ``T[m].im = floor(16384 sin(2 pi m / 128) + 0.5)``. One is 16,384.
+
+``bitrev7(m)``
+   m with its seven bits in reverse order.
+
+For column (j, r) of tile index ``tile`` within the frame, with raw samples
+``x[n]`` for n in 0 to 127, the partition computes:
+
+.. code-block:: text
+
+   residual[n] = x[n]
+   for pass p in 0, 1, 2
+     for transmitter t in 0 .. 11
+       c[n] = phasor(t, n, 4 * tile + j)                 (from the top)
+       if p > 0
+         s[n] = sum over the picks (k, X) of (t, p - 1) of regen(X, k, n, c[n])
+         residual[n] = sat16(residual[n] - s[n])          (written back in place)
+       y[n] = cmulc(residual[n], c[n], 10)                (rotator)
+       Y = fft(y)                                         (Doppler FFT)
+       if p < 2
+         picks(t, p) = pick(Y)                            (peak picker)
+       else
+         output Y with picks (t, 0) and (t, 1) restored   (output stage)
+
+The regeneration of one pick with bin k and spectral value X for sample n is:
+
+.. code-block:: text
+
+   a = (rnd(X.re, 8), rnd(X.im, 8))
+   u = cmul(a, c[n], 14)
+   v = cmul(u, T[(k * n) mod 128], 17)
+
+Because ``T`` holds e^(+j 2 pi m / 128), ``v`` is
+``(X / 128) * W128^(-k n) * c[n]`` in sample units, with
+``W128 = e^(-j 2 pi / 128)``. The rotator works in units of 1/16 of a sample,
+which is where the shifts of 8 and 17 come from.
+
+Sample units and widths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (signed, per component)
+     - Unit
+   * - raw sample and residual
+     - 16
+     - one input LSB
+   * - phasor c and twiddle T
+     - 16
+     - 1/16,384
+   * - rotator output y
+     - 21
+     - 1/16 of an input LSB
+   * - FFT stage s output (s = 1 to 7)
+     - 21 + s
+     - as y
+   * - FFT output Y and stored pick X
+     - 28
+     - as y
+   * - regeneration a and u
+     - 20
+     - 1/8 of an input LSB times 128
+   * - regeneration v
+     - 18
+     - one input LSB
+   * - sum of regenerations s
+     - 19
+     - one input LSB
+
+The rotator output is bounded by 16 x 32,768 x sqrt(2) x (1 + 2^-13), which
+is below 2^20, and every FFT stage at most doubles the magnitude, so no
+stage can overflow. The twiddle multiplies keep the width of their input.
+
+Doppler FFT
+~~~~~~~~~~~
+
+The FFT is a 128-point radix-2^2 single-path delay-feedback pipeline with
+natural-order input and bit-reversed output, and no scaling. It is defined
+here on a block of 128 values in stream order. Three radix-2^2 pairs work on
+block lengths L of 128, 32 and 8, and a final radix-2 stage on L = 2. A pair
+with ``q = L / 4`` does this to each block of L values:
+
+1. Butterfly I: for i < 2q, ``(v[i], v[i + 2q]) = (v[i] + v[i + 2q], v[i] - v[i + 2q])``.
+2. Trivial rotation: for 3q <= i < 4q, ``v[i] = -j v[i]``, that is
+   ``(re, im) = (im, -re)``.
+3. Butterfly II: in each half (offset 0 and 2q), for i < q,
+   ``(v[i], v[i + q]) = (v[i] + v[i + q], v[i] - v[i + q])``.
+4. Twiddle: for segment g = 0 to 3 and i < q, the value at ``g q + i`` becomes
+   ``cmul(v, W, 14)`` with ``W = (T[m].re, -T[m].im)`` and
+   ``m = (i * e(g) * 128 / L) mod 128``, where ``e = (0, 2, 1, 3)``. For
+   L = 128 this is W128^(i e(g)), for L = 32 W32^(i e(g)), for L = 8
+   W8^(i e(g)). A twiddle of index 0 leaves the value unchanged.
+
+The final stage sums and differences each pair ``(v[2i], v[2i + 1])``. Output
+value m of the stream is bin ``k = bitrev7(m)``, so that
+``Y[k] = sum over n of y[n] W128^(k n)``, rounded at the three twiddle steps.
+Stage s in this order (butterfly I of L = 128 is stage 1, butterfly II of
+L = 128 stage 2, and so on, the final stage 7) has a delay of ``128 / 2^s``
+samples. The stage-1 delay line (64 samples of 2 x 22 bits) is the
+fakeregfile_64x64 macro and the stage-2 delay line (32 samples of 2 x 23
+bits) the fakeregfile_32x46 macro. The delays of 16 to 1 are flip-flops.
+
+Peak picker
+~~~~~~~~~~~
+
+In passes 0 and 1, the peak picker measures every output value with
+
+``mag(Y) = max(|Y.re|, |Y.im|) + floor(min(|Y.re|, |Y.im|) / 4)``
+
+(28 bits, unsigned) and keeps the ``CANCEL_SLOTS`` strongest bins whose
+magnitude is strictly greater than the threshold (``THRESHOLD`` register,
+32 bits, unsigned). Values are taken in stream order. A value is kept when a
+slot is empty or its magnitude is strictly greater than the weakest kept
+value, and the kept values stay sorted, strongest first. At equal magnitude
+the value that came first stays. A pick is the bin number k (natural order,
+``bitrev7`` of the stream position) and Y[k] at 28 bits. A sweep with no bin
+above the threshold stores no pick. Picks of pass 2 are not formed, because
+no later step reads them.
+
+Output stage
+~~~~~~~~~~~~
+
+In pass 2, each FFT output value Y[k] becomes one output sample:
+
+``out = sat16(rnd(Y[k] + sum of X over picks (t, 0) and (t, 1) with bin k, OUT_SHIFT))``
+
+per component, with ``OUT_SHIFT`` (0 to 15, reset value 11) from its
+register. A tone of amplitude A input units gives Y = 2^11 A, so the reset
+value gives an output of A. Output beats come in stream order, so the bin
+number of output beat m of a sweep is ``bitrev7(m)``.
+
+Phasor
+~~~~~~
+
+The code table holds a 10-bit unsigned start offset ``d(t, n)`` for every
+transmitter t and chirp n. The phasor for transmitter t, chirp n and global
+range bin g (0 to 255) is:
+
+.. code-block:: text
+
+   F     = (PHASE_RANGE * g + PHASE_OFFSET) mod 2^16
+   phase = (d(t, n) * F) mod 2^16
+   i     = floor(phase / 64)                          (10 bits)
+   c.re  = floor(16384 cos(2 pi i / 1024) + 0.5)
+   c.im  = floor(16384 sin(2 pi i / 1024) + 0.5)
+
+A start offset d delays the transmitted chirp, which appears in range bin g as
+a phase proportional to ``d * g`` plus a carrier term proportional to d.
+``PHASE_RANGE`` and ``PHASE_OFFSET`` are the two phase factors. Code-table
+word ``2 n + (t / 6)`` holds the offsets of chirp n for transmitters
+``6 (t / 6)`` to ``6 (t / 6) + 5``, with transmitter t in bits
+``10 (t % 6) + 9`` to ``10 (t % 6)``. Bits 63 to 60 are not used.
+
+Settings
+~~~~~~~~
+
+``THRESHOLD``, ``OUT_SHIFT``, ``PHASE_RANGE`` and ``PHASE_OFFSET`` are taken
+into the working copy that the datapath uses at the first sweep of each
+frame, so a write during a frame takes effect at the next frame.
+``FRAME_TILES`` is taken when the input accepts the first beat of a frame.
+
+Partition: mdx_part
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - partition control
+     - ``mdx_part_ctrl``
+     - Captures the sweep commands, derives every unit's timing from them
+   * - tile buffer
+     - ``mdx_tile_buffer``
+     - Refills the idle bank, reads the active column and writes residuals back
+   * - canceller
+     - ``mdx_canceller``
+     - Regenerates ``CANCEL_SLOTS`` picks a sample, subtracts and saturates
+   * - rotator
+     - ``mdx_rotator``
+     - Multiplies by the conjugate phasor
+   * - Doppler FFT
+     - ``mdx_fft``
+     - 128-point radix-2^2 delay-feedback FFT
+   * - peak picker
+     - ``mdx_peak_picker``
+     - Keeps the strongest bins above the threshold
+   * - target store
+     - ``mdx_target_store``
+     - Picks of passes 0 and 1 for the twelve transmitters of the column
+   * - output stage
+     - ``mdx_output_stage``
+     - Restores picks, scales, saturates and registers the output
+
+``CANCEL_SLOTS`` (1 or 2) is a parameter of ``mdx_part`` whose value is set in
+``mdx_pkg``. It changes neither the schedule nor the cycle count.
+
+Tile buffer
+~~~~~~~~~~~
+
+The tile buffer has two banks of two fakeram_256x64 macros. Bank b, macro r
+holds local receiver r's four columns of one tile. Word ``64 j + n / 2``
+holds chirps n and n + 1 (n even) of bin j as ``{sample n+1, sample n}``.
+
+Refill writes only the idle bank. Input beats of an even chirp are held in an
+eight-sample register, and each beat of the following odd chirp writes one
+word. This is the corner turn that a transposed memory applies in a 2-D
+transform (On-chip memory module designs for video-signal processing, section
+3.3): the tile arrives chirp by chirp and is read column by column. Tiles
+alternate between the banks, bank 0 first after reset.
+
+The active bank's macro sees one read every two cycles (even phase) and, in
+passes 1 and 2, one write-back every two cycles (odd phase), three cycles
+after its read. Each access carries its bank select through the pipeline, so
+the first reads of a new tile and the last write-backs of the old one
+overlap without conflict. No macro ever sees a read and a write in one cycle.
+
+Canceller
+~~~~~~~~~
+
+The regeneration does not depend on the read data, so it is computed in its
+own pipeline ahead of the read. Only the subtract and saturate lie between
+the tile buffer's read-data register and the write-back register. The
+phasor reaches the partition timed for the canceller's first multiply, and
+the partition delays it by a fixed number of cycles for the rotator.
+
+Pipelining
+~~~~~~~~~~
+
+Every multiply is pipelined over at least two stages. Every partition input
+goes straight into a flip-flop and every output comes from one.
+
+Top: mdx_top
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - register port
+     - ``mdx_reg_port``
+     - reg_clk request and acknowledge, synchronisers into clk
+   * - register file
+     - ``mdx_reg_file``
+     - Control, settings, status and the code-table window
+   * - code table
+     - ``mdx_code_table``
+     - One fakeram_256x64 with the start offsets
+   * - phasor generator
+     - ``mdx_phasor_gen``
+     - Reads offsets, forms the phase and looks up cos and sin
+   * - sequencer
+     - ``mdx_sequencer``
+     - Frames, tiles, columns, passes and sweeps for all partitions; in_ready and the credits
+   * - input scatter
+     - ``mdx_input_scatter``
+     - West edge register and stations to each partition's ``in_`` pins
+   * - broadcast
+     - ``mdx_broadcast``
+     - Stations for ``seq_``, ``ph_``, ``cfg_`` and the partitions' reset
+   * - output gather
+     - ``mdx_output_gather``
+     - Stations from each partition's ``out_`` and ``st_`` pins to the east edge, credit return
+   * - reset distribution
+     - ``mdx_reset_sync``
+     - Reset synchronisers for both clocks
+
+Transport
+~~~~~~~~~
+
+Transport is fixed and the same for every partition. An input beat that the
+west edge register takes on clock edge e passes three stations and is in
+every partition's first register on edge e + 4, so five register stages hold
+it. Commands, phasors, settings and the partitions' reset take the same five
+stages, so the order seen at the west zone is the order seen in every
+partition. A sample in a partition's last register after edge e passes four
+top stages and is on ``out_data`` after edge e + 4. The credit return also
+has four stages. Stations for a near pair hold their stages close to that
+pair.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer starts a tile when its bank holds all 1,024 beats and the
+previous tile's last write-back is done. It issues the 288 sweeps of the tile
+in the order of the column schedule. A pass-2 sweep is issued only when the
+credit count is at least 128, and it takes 128 credits. Every sweep start
+keeps the even phase, so a wait of one cycle becomes two.
+
+Reset
+-----
+
+Main reset rst_n
+~~~~~~~~~~~~~~~~
+
+rst_n is an asynchronous input. It passes a two-stage synchroniser in the
+west zone and then the same stations as the commands, so all eight partitions
+leave reset in the same cycle. All registers behind it are reset
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
+rst_n resets the datapath, the sequencer, the register file and the credit
+count, and leaves the register port's handshake alone.
+
+in_ready falls on the first clock edge at which the synchronised reset is
+asserted, and the input logic enters reset one edge later, so no beat is
+accepted by logic that is in reset. in_ready stays low after release until
+every partition's reset has been released.
+
+The minimum length of rst_n is 16 clk cycles with clk running.
+
+Register port reset reg_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+reg_rst_n resets the register port: its reg_clk side through a synchroniser
+in reg_clk, and its clk-side handshake and read-data register through a
+synchronised copy in clk. An access that is in progress is abandoned. The
+main logic and the register contents are not affected.
+
+The minimum length of reg_rst_n is 4 reg_clk cycles with both clocks running.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Level
+   * - clk
+     - 943 ps
+     - 10 ns
+     - both
+   * - reg_clk
+     - 10 ns, asynchronous to clk
+     - 10 ns
+     - top
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode``
+are 1, in func both are 0. ``test_mode`` bypasses the reset synchronisers and
+blocks every macro's chip enable. Clock gates are ICGx1 cells behind the
+``mdx_clock_gate`` wrapper, with their test enable on ``scan_en``.
