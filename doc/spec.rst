@@ -161,6 +161,9 @@ Sample units and widths
    * - sum of regenerations s
      - 19
      - one input LSB
+   * - output sum of Y and restored picks
+     - 30
+     - as y
 
 The rotator output is bounded by 16 x 32,768 x sqrt(2) x (1 + 2^-13), which
 is below 2^20, and every FFT stage at most doubles the magnitude, so no

@@ -1,0 +1,144 @@
+Girder-MDX design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+reading alone. Each finding below was shown with a failing case. The fix is
+now part of the Girder-MDX specification or interface, and the last column
+names the test or run that covers it. A second reading of the plan added
+cases 12 to 15. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 7 25 24 22
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - Regeneration used the forward twiddle
+     - high
+     - A target at bin 10 regenerated with W128^(+kn) is a tone at bin 118,
+       so pass 1 leaves the target and adds a ghost at 118.
+     - The canceller multiplies by ``T[(k n) mod 128]``, which is
+       e^(+j 2 pi k n / 128) = W128^(-k n) (specification, Processing of one
+       column).
+     - Model check of the residual at bin 10 and of bin 118 after pass 1;
+       bench run ``target``
+   * - 2
+     - Canceller and rotator cannot share one phasor value in a cycle
+     - high
+     - The regeneration multiply for sample n runs cycles ahead of the
+       rotator, and at a sweep boundary the two need two transmitters'
+       phasors in one cycle.
+     - The phasor reaches the partition timed for the canceller's first
+       multiply and is delayed inside the partition for the rotator.
+     - Partition unit bench with back-to-back sweeps of different
+       transmitters; bench run ``workload``
+   * - 3
+     - An odd gap between sweeps books the tile macro twice
+     - high
+     - Reads on even cycles and write-backs three cycles later: a sweep
+       started one cycle late reads word 0 in the cycle that writes word 63.
+     - Sweeps start only at an even distance; a wait of one cycle becomes
+       two.
+     - Tile-buffer and sequencer assertions; bench run ``late_credits``
+   * - 4
+     - Bank swap at the tile boundary was ill-defined
+     - high
+     - A swap on the old tile's last write-back reads or writes the wrong
+       bank, swaps before the next tile has arrived, and never starts after
+       reset.
+     - A tile starts when its bank is full and the previous tile's last
+       write-back is done; each access carries its bank.
+     - Bench runs ``workload`` (back-to-back tiles) and ``reader_pause``
+   * - 5
+     - The credit loop limits pass 2 at 128 credits
+     - high
+     - With 128 credits each later pass-2 sweep waits about 152 cycles, so a
+       column takes at least 6,280 cycles.
+     - ``CREDIT_LIMIT`` resets to ``OUT_CREDITS`` (512); 384 or more keeps the
+       stated rate, 128 is the least that makes progress.
+     - Bench runs ``workload`` (FIGURE column_cycles) and ``credits128``
+   * - 6
+     - A reset lost credits and could deadlock
+     - high
+     - Credits returned just after reset were dropped by the still-resetting
+       return stations.
+     - The count resets to the limit and never rises above it; the angle
+       stage is reset with the main domain.
+     - Bench runs ``reset_main`` and ``reset_both``; credit-limit assertion
+   * - 7
+     - in_ready accepted beats after rst_n fell
+     - medium
+     - A synchronously reset in_ready stays high for up to three edges after
+       rst_n falls.
+     - in_ready is a plain register cleared one edge before the input logic
+       enters reset (see also case 13).
+     - Bench port check at every edge; sequencer assertion
+   * - 8
+     - A register access straddling rst_n completed with reset data
+     - medium
+     - The clk side acknowledges a read and rst_n clears the read-data
+       register before reg_clk samples it.
+     - The clk-side handshake is reset only by reg_rst_n; an access not yet
+       started waits for the main reset to end.
+     - Bench run ``reg_reset_sweep``
+   * - 9
+     - The input transport count left no margin
+     - medium
+     - The west register, three stations and the partition's first register
+       are already five stages.
+     - Input 5 stages and output 4, exactly; no stage may be added on the
+       input side.
+     - Bench latency check on RTL and netlist
+   * - 10
+     - The cell ceiling exceeds what the outline holds
+     - medium
+     - 56,000 cells would fill 84% of a 166 x 83 um outline.
+     - None: the ceiling applies to the synthesised netlist; the outline is
+       sized from the measured count at 53%.
+     - Floorplan check of utilisation
+   * - 11
+     - The segment slack was rounded down
+     - low
+     - A segment with 94.1 ps passes "94 ps" and misses 10% of 943.4 ps.
+     - The budget is 94.3 ps.
+     - Bus-plan script (not built yet)
+   * - 12
+     - After a main reset the input stream was never realigned
+     - high
+     - A reader that is not reset resumes at beat 300 of a tile, which the
+       block stores as beat 0, so every later tile is shifted.
+     - ``in_first`` marks a frame's first beat; after reset the input
+       discards beats until ``in_first`` (interface, Frame alignment).
+     - Bench run ``reset_main`` with a reader that is not reset
+   * - 13
+     - in_ready fell asynchronously into a running reader
+     - high
+     - An asynchronous term in in_ready can change in the reader's setup
+       window, and no timing check covers it.
+     - The asynchronous term is removed; in_ready comes from a clk register
+       only.
+     - Port timing of in_ready in the top's constraints; bench port check
+   * - 14
+     - Register writes could change the phasors between detection and
+       cancellation
+     - high
+     - A phase factor written between pass 0 and pass 1 makes pass 1
+       subtract a signal that is not there; a window access competes with
+       the phasor generator's reads of the single-port code table.
+     - Settings are taken at the first sweep of a frame; the code-table
+       window and ``CREDIT_LIMIT`` are open only while idle, else
+       ``ACCESS_ERROR``.
+     - Bench run ``alignment`` (ACCESS_ERROR)
+   * - 15
+     - The top's IR-drop check had no power figure for the partitions
+     - medium
+     - Each partition's macros alone draw 15 mW, which the top's limits do not
+       list, so the top's mesh could pass with a small part of its load.
+     - The top's drop analysis takes each partition's power from the
+       partition's own sign-off run, drawn at its M5 supply pins.
+     - Top sign-off run (not built yet)

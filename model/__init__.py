@@ -1,0 +1,1 @@
+# Girder-MDX reference model
