@@ -207,7 +207,8 @@ module mdx_sequencer
       write_back_pending <= 1'b0;
       drain <= '0;
     end else begin
-      phase <= !phase;
+      // Restart the read phase at a tile start, which waits for every earlier write-back, so the tile latency is fixed
+      phase <= tile_start ? 1'b0 : !phase;
 
       if (tile_start) begin
         proc_active <= 1'b1;
