@@ -187,10 +187,11 @@ module mdx_output_gather
   );
 
   // East edge register
-  mdx_station #(.CTRL_WIDTH(1), .DATA_WIDTH(257)) u_east (
+  // Carry out_first on the ungated side so that it is known from reset on, like out_valid
+  mdx_station #(.CTRL_WIDTH(2), .DATA_WIDTH(256)) u_east (
     .clk(clk), .scan_en(scan_en),
-    .ctrl_in(ctrl_s3[0][0]), .ctrl_out(out_valid),
-    .data_in({first_s3, data_s3}), .data_out({out_first, out_data})
+    .ctrl_in({first_s3 & ctrl_s3[0][0], ctrl_s3[0][0]}), .ctrl_out({out_first, out_valid}),
+    .data_in(data_s3), .data_out(out_data)
   );
 
   // Saturation pulses to the register file

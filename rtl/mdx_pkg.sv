@@ -22,8 +22,8 @@ package mdx_pkg;
   localparam int CREDIT_STAGES = 4;
 
   // Partition timing contract, cycles counted from seq_sweep at the pin register
-  localparam int SWEEP_WRITE_DONE = 160;
-  localparam int PART_OUT_LATENCY = 0;
-  localparam int PART_RESET_DELAY = 2;
+  localparam int SWEEP_WRITE_DONE = 133;
+  localparam int PART_OUT_LATENCY = 155;
+  localparam int PART_RESET_DELAY = 1;
 
 endpackage

@@ -15,7 +15,7 @@ module mdx_tb_checker (
 
   // Cycles from the edge that takes a tile's last beat to the edge after which
   // the tile's first output beat is on out_data. Zero measures it instead.
-  localparam int TILE_LATENCY = 0;
+  localparam int TILE_LATENCY = 3247;
 
   localparam int MAX_TILES     = 8;
   localparam int TILE_BEATS    = 1024;

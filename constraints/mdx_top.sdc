@@ -1,0 +1,127 @@
+# Girder-MDX top constraints
+#
+# Times in ps, loads in fF. Sign-off sets SIGNOFF_MODE to func or shift and
+# CLK_PERIOD_PS from the mode's vars. The flow sets neither and times func
+# with scan_en free.
+source /opt/signoff/sdc.tcl
+
+proc setting { name default } {
+  if {[info exists ::$name]} { return [set ::$name] }
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+set mode [setting SIGNOFF_MODE flow]
+if {$mode ni {func shift flow}} {
+  error "mdx_top.sdc: unknown mode $mode"
+}
+
+# Clocks
+set clk_period [setting CLK_PERIOD_PS 943.0]
+set reg_clk_period 10000.0
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the code-table macro more, because its view is typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Mode pins
+# Hold the test pins at their mode's level, as the Girder-MDX specification
+# (section Clocks and modes) defines func and shift. The flow keeps
+# scan_en free, so that shift paths between registers get hold repair.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Port groups
+set clk_inputs [get_ports {in_valid in_first in_data[*] out_credit}]
+set stream_in [get_ports {in_valid in_first in_data[*]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+
+# Input stream, west edge
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 400 $stream_in
+set_input_delay {*}$outside -min 0 $stream_in
+set_output_delay {*}$outside -max 400 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# Output stream and credit return, east edge
+set_output_delay {*}$outside -max 425 [get_ports {out_valid out_first out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_first out_data[*]}]
+set_input_delay {*}$outside -max 380 [get_ports out_credit]
+set_input_delay {*}$outside -min 0 [get_ports out_credit]
+
+# Test ports in clk, half the period
+set half [expr {$clk_period / 2.0}]
+set_input_delay {*}$outside -max $half [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $half $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max $half $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+
+# Register port
+# The request inputs feed only clk registers, behind the handshake, so they
+# take no input delay and are bounded as crossings below.
+set reg_outside [at_mean_arrival reg_clk]
+set_output_delay {*}$reg_outside -max 5000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Test ports in reg_clk, half the period
+set reg_half [expr {$reg_clk_period / 2.0}]
+set_input_delay {*}$reg_outside -max $reg_half [get_ports {scan_in[5]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[5]}]
+set_output_delay {*}$reg_outside -max $reg_half [get_ports {scan_out[5]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[5]}]
+
+# Resets
+# In func each reset is asynchronous: bound its path to the synchronisers'
+# first stages to one clk period, with no hold check. In shift, test_mode
+# hands both resets straight to the registers and the tester drives them as
+# inputs of their own clocks.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $half [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$reg_outside -max $reg_half [get_ports reg_rst_n]
+  set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+} else {
+  set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
+
+# Scan ports in the flow
+# Leave the scan ports and scan_en untimed at the func period in the flow:
+# they run at 10 ns in shift, which sign-off times as its own mode.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# Register port crossings
+# The handshake keeps the request fields stable from before the synchronised
+# request until after the acknowledge, so one clk period bounds each path
+# between the clocks and hold does not apply.
+set_max_delay 943 -ignore_clock_latency -from $reg_inputs -to [get_clocks clk]
+set_false_path -hold -from $reg_inputs -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,51 @@
+# Girder-MDX partition mdx_part
+
+export DESIGN_NAME = mdx_part
+export DESIGN_NICKNAME = mdx_part
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+export PART_DIR = $(PROJECT_ROOT)/flow/mdx_part
+
+# Sources and constraints
+# The package comes first, then every module; slang elaborates mdx_part only.
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/mdx_pkg.sv \
+  $(filter-out %/mdx_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mdx_part.sdc
+export MDX_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Floorplan
+# The core is 203.58 x 101.79 um (3,770 sites by 377 rows): 53% for the
+# 10,995 um2 of cells and macros of the first synthesis, 2:1 with the long
+# side on the spine. A 1.08 um margin keeps the straps off the pin edge.
+export DIE_AREA = 0 0 205.74 103.95
+export CORE_AREA = 1.08 1.08 204.66 102.87
+export IO_CONSTRAINTS = $(PART_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export RAM_CHANNEL = 8
+export PDN_TCL = $(PART_DIR)/pdn.tcl
+export PDN_STRAP_PITCH = 5.4
+export PDN_STRAP_OFFSET = 2.7
+
+# Routing layers M1 to M5, supply pins on M5
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PART_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(PART_DIR)/post_global_place.tcl
+export SCAN_CHAINS = clk {0 1 2 3}
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(PART_DIR)/post_resize.tcl
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,46 @@
+# Top mdx_top: implementation flow and continuous integration
+
+mdx_top_saved_goal := $(.DEFAULT_GOAL)
+include flow/common/dont_use.mk
+
+MDX_TOP_CORES ?= 4
+MDX_TOP_WORK ?= $(CURDIR)/build/flow_top
+MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/config.mk \
+  WORK_HOME=$(MDX_TOP_WORK) NUM_CORES=$(MDX_TOP_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+MDX_TOP_RESULTS = $(MDX_TOP_WORK)/results/asap7/mdx_top/base
+
+.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-place mdx_top-check mdx_top-early mdx_top-clean ci
+
+# Write the stand-in partition views, used until the partition flow has its abstract
+mdx_top-standin:
+	python3 flow/mdx_top/standin_part.py build/flow_top/standin
+
+# Run the flow to a stage; every stage's database stays in the results folder
+mdx_top-synth: mdx_top-standin
+	$(MDX_TOP_ORFS) synth
+
+mdx_top-floorplan: mdx_top-standin
+	$(MDX_TOP_ORFS) floorplan
+
+mdx_top-place: mdx_top-standin
+	$(MDX_TOP_ORFS) place
+
+# Hold the placed top to its floorplan
+mdx_top-check:
+	openroad -exit -no_splash -threads $(MDX_TOP_CORES) -python scripts/check_top_floorplan.py \
+	  --odb $(MDX_TOP_RESULTS)/3_place.odb --config flow/mdx_top/config.mk
+
+# Judge the top's constraints on the placed database
+mdx_top-early:
+	signoff run signoff/mdx_top.toml -j $(MDX_TOP_CORES) --early $(MDX_TOP_RESULTS)/3_place.odb
+
+mdx_top-clean:
+	$(MDX_TOP_ORFS) clean_all
+
+# Every level's landing checks, as CI runs them
+ci:
+	bash flow/mdx_top/ci.sh
+
+.DEFAULT_GOAL := $(mdx_top_saved_goal)

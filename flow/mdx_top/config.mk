@@ -1,0 +1,86 @@
+# Girder-MDX top mdx_top
+
+export DESIGN_NAME = mdx_top
+export DESIGN_NICKNAME = mdx_top
+export MACRO_NAMES = fakeram_256x64
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+export TOP_DIR = $(PROJECT_ROOT)/flow/mdx_top
+
+# Partition views
+# The partition flow's abstract when it exists, else the stand-in that
+# standin_part.py writes from the outline and the port budget.
+PART_BUILT_VIEWS = $(PROJECT_ROOT)/build/flow_part/views
+PART_STANDIN_VIEWS = $(PROJECT_ROOT)/build/flow_top/standin
+export PART_VIEWS ?= $(if $(wildcard $(PART_BUILT_VIEWS)/mdx_part.lef),$(PART_BUILT_VIEWS),$(PART_STANDIN_VIEWS))
+export PART_LEF = $(PART_VIEWS)/mdx_part.lef
+export ADDITIONAL_LEFS += $(PART_LEF)
+export ADDITIONAL_LIBS += $(PART_VIEWS)/mdx_part_typical.lib
+export SLOW_LIB_FILES += $(PART_VIEWS)/mdx_part_slow.lib
+export FAST_LIB_FILES += $(PART_VIEWS)/mdx_part_fast.lib
+
+TOP_SHARED_RTL = ("rtl/mdx_clock_gate.sv", "rtl/mdx_sram_256x64.sv")
+
+# Sources and constraints
+# The top's files in design.json, less the partition's own modules: slang
+# takes mdx_part as a black box from its Liberty view.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; \
+  top = json.load(open("$(PROJECT_ROOT)/design.json"))["files"]; \
+  part = json.load(open("$(PROJECT_ROOT)/designs/mdx_part.json"))["files"]; \
+  print(" ".join(name for name in top if name not in part[1:] or name in $(TOP_SHARED_RTL)))'))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mdx_top.sdc
+export MDX_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# The phasor generator's cosine table is a constant array that maps to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+# West zone, four pairs of partitions with channels, east zone; two rows with
+# the spine between them. Partitions sit on the 0.048 um M5 track grid, so
+# that their pins land on tracks, so the pair pitch is the partition width
+# plus TOP_CHANNEL rounded down to that grid. Heights are whole rows
+# (0.27 um). The core stops four rows short of the north and south edges,
+# because rails on the die edge lose their vias.
+export TOP_WEST_ZONE = 30.048
+export TOP_EAST_ZONE = 15.012
+export TOP_CHANNEL = 9.990
+export TOP_SPINE = 9.990
+export TOP_EDGE_MARGIN = 1.080
+PART_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
+TOP_PLAN := $(shell python3 -c 'import math; \
+  w, h = (float(v) for v in "$(PART_SIZE)".split()); \
+  h = math.ceil(round(h / 0.27, 6)) * 0.27; \
+  pitch = math.floor(round((w + $(TOP_CHANNEL)) / 0.048, 6)) * 0.048; \
+  x = $(TOP_WEST_ZONE) + 3 * pitch + w + $(TOP_EAST_ZONE); \
+  y = 2 * h + $(TOP_SPINE); m = $(TOP_EDGE_MARGIN); \
+  print(f"0 0 {x:.3f} {y + 2 * m:.3f} 0 {m:.3f} {x:.3f} {y + m:.3f} {pitch:.3f}")' 2>/dev/null)
+export DIE_AREA = $(wordlist 1,4,$(TOP_PLAN))
+export CORE_AREA = $(wordlist 5,8,$(TOP_PLAN))
+export TOP_PAIR_PITCH = $(word 9,$(TOP_PLAN))
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Routing layers M1 to M7, supply mesh on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Scan
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export SCAN_CHAINS = clk 4 reg_clk 5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_stations.tcl

@@ -1,0 +1,96 @@
+mdx_part: first placement with scan
+====================================
+
+The partition was taken through synthesis, floorplan, scan insertion and
+global and detailed placement twice on the same floorplan, with the flow in
+``flow/mdx_part`` and ``flow/common`` and the constraints in
+``constraints/mdx_part.sdc`` (func mode, scan_en free). Both runs used six
+threads and ``CANCEL_SLOTS = 1``. The RTL changed between the runs, and the
+second run also repairs setup after the placement repair (``POST_RESIZE_TCL``).
+
+Floorplan
+---------
+
+The first synthesis gave 59,740 cells (59,734 standard cells and the six
+macros) and 10,995 um2 of cell and macro area. At 53% this needs a core of
+20,745 um2, so the core is 203.58 x 101.79 um (3,770 sites by 377 rows) with
+a 1.08 um margin. The four tile buffer RAMs stand on the south edge in two
+mirrored pairs (MY and R0) around 8 um pin channels under soft blockages. The
+two FFT delay lines stand between the pairs in R0, with their pins toward the
+logic of their own FFT stages. The 161 signal pins are on M5 on the north edge
+at a pitch of 1.15 um, in the order in_, seq_, ph_, cfg_, clock, reset and
+test, out_, st_.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+   * - Cells after synthesis (with macros)
+     - 59,740
+     - 53,133
+   * - Scan flip-flops (four chains)
+     - 7,074 (1,768 to 1,769)
+     - 6,717 (1,679 to 1,680)
+   * - Clock gates on scan_en
+     - 25
+     - 25
+   * - Utilisation at floorplan, after the scan swap
+     - 56.0%
+     - 52.5%
+   * - Design area after detailed placement
+     - 12,285 um2 (59%)
+     - 10,931 um2 (53%)
+   * - Setup WNS at SS, placed
+     - -202.9 ps
+     - +6.9 ps
+   * - Setup TNS at SS, placed
+     - -64.3 ns (1,369 endpoints)
+     - 0
+   * - Hold WNS, ideal clock
+     - -12.0 ps
+     - -11.8 ps
+   * - SLVT share
+     - 11.6%
+     - 11.3%
+   * - ``scripts/check_floorplan.py``
+     - PASSED
+     - PASSED
+
+In run 1 every one of the worst paths ended in the canceller's twiddle
+multiplier (``mdx_cmul``), where each 8-bit slice of the twiddle is
+multiplied by the 20-bit regenerated value in one cycle::
+
+   Startpoint: u_canceller.g_slot[0].u_slot.twiddle_re[10]$_DFF_P_
+   Endpoint: u_canceller.g_slot[0].u_slot.u_twiddle_mul.re_re_high[26]$_DFF_P_
+   1094.8   data arrival time
+   -202.9   slack (VIOLATED)
+
+The twiddle register drove 26 partial-product inputs through three buffers
+(145 ps before the first gate). The RTL of run 2 no longer has this path.
+
+In run 2 the worst path starts at the ``seq_tx`` pin register, which selects
+the pick of the transmitter in the canceller slot and feeds the rounding
+``rnd(X, 8)`` in the same cycle::
+
+   Startpoint: tx_pin[0]$_DFF_P_
+   Endpoint: u_canceller.g_slot[0].u_slot.a_re[17]$_SDFFCE_PN0P_
+   37    45.7   80.4   59.8  301.4 v place7496/Y (BUFx6f_ASAP7_75t_L)
+   6.9   slack (MET)
+
+Registering the selected pick before the rounding adder (or decoding the
+transmitter a cycle earlier) would give this path a margin for the clock
+tree. The next paths, at 11 to 15 ps, run from the stage-2 position counter
+into the twiddle digits of ``u_fft.u_twiddle1``.
+
+Not checked
+-----------
+
+Timing is from placement estimates with an ideal clock. Hold (-11.8 ps at
+the fast corner, mostly into the FFT delay-line macros) is left for repair
+after the clock tree. Global routing, the clock tree and the power grid's
+drop were not run.
