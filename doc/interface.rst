@@ -185,8 +185,8 @@ block throws away.
      - Outcome
    * - ``in_first`` at 0 while waiting after reset
      - Beat discarded, no error
-   * - ``in_first`` at 0 on the beat after a frame's last beat
-     - Beat discarded, ``STATUS.ALIGN_ERROR`` set
+   * - ``in_first`` at 0 on the beats after a frame's last beat
+     - Beats discarded until one has ``in_first`` set, ``STATUS.ALIGN_ERROR`` set
    * - ``in_first`` at 1 on a beat inside a frame
      - Beat taken as data at its counted place, ``STATUS.ALIGN_ERROR`` set
 
@@ -319,7 +319,7 @@ effect. Both are acknowledged.
 ``STATUS.RUNNING`` is 1 while a frame is being taken in or processed.
 ``STATUS.IDLE`` is 1 while ``ENABLE`` is 0 and no frame is in progress, which
 includes every sweep's write-back and output. ``STATUS.WAITING`` is 1 while
-the input waits for a frame start. Writing 1 to a sticky bit clears it.
+``ENABLE`` is 1 and the input waits for a frame start. Writing 1 to a sticky bit clears it.
 
 Enable
 ~~~~~~
@@ -478,6 +478,12 @@ every output comes from one. All pins are on the spine edge.
      - out
      - 4
      - Scan chain outputs
+
+The partition's port budgets are one set for all eight placements. Every
+input goes into a pin register and every output comes from a register, so
+the top owns nearly the whole period on each boundary segment: the
+partition's constraints give 700 ps of external delay on each data input and
+output, and half the period on the test ports.
 
 Partition timing
 ~~~~~~~~~~~~~~~~

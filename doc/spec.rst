@@ -388,6 +388,114 @@ in the order of the column schedule. A pass-2 sweep is issued only when the
 credit count is at least 128, and it takes 128 credits. Every sweep start
 keeps the even phase, so a wait of one cycle becomes two.
 
+Pipeline and latencies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's constants are in ``mdx_pkg``. Cycle S is the cycle in which
+``seq_sweep`` is at the output of the partition's pin register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Input transport, west edge register to partition pin register
+     - 4 edges (5 register stages)
+   * - Output transport, partition output register to ``out_data``
+     - 4
+   * - Credit return, ``out_credit`` to the sequencer
+     - 4
+   * - Phasor generator, sweep issue to phasor of sample 0
+     - 8
+   * - Tile buffer read of samples n and n + 1 (n even)
+     - S + n + 4
+   * - Write-back of that word
+     - S + n + 7
+   * - Last write-back of a sweep (``SWEEP_WRITE_DONE``)
+     - S + 133
+   * - FFT, first input to first output
+     - 143
+   * - First output beat of a pass-2 sweep at the partition's output register (``PART_OUT_LATENCY``)
+     - S + 155
+   * - Partition reset pipeline after its pin register (``PART_RESET_DELAY``)
+     - 1
+   * - Tile's last input beat to its first output beat, block idle, credits available (``TILE_LATENCY``)
+     - 3,247
+
+``TILE_LATENCY`` is 24 sweeps of passes 0 and 1 (3,072 cycles), the
+partition's output latency, the transport and the sequencer's start. A tile
+starts only after the previous tile's last write-back, and its first sweep
+starts a new read phase, so the figure does not depend on the edge on which
+the last beat arrives.
+
+The register port acknowledges every access a fixed three clk cycles after
+the clk side starts it, which covers a code-table read.
+
+Sizes
+-----
+
+The first synthesis of the partition at ``CANCEL_SLOTS`` = 1 gave 59,740
+cells, and a later one 53,133 cells, of which the FFT is about 23,000. At
+``CANCEL_SLOTS`` = 2 the partition is 72,446 cells. Neither comes near the
+planned 28,000. ``CANCEL_SLOTS`` is set to 1, which is the nearer of the two
+and stays under the limit of 56,000 cells. The FFT's four adders per
+butterfly and its two general twiddle multipliers, and the canceller's and
+rotator's multipliers, are what make the partition larger than planned.
+The top's own logic is about 8,100 cells (Yosys, partitions as black boxes).
+
+Floorplan
+---------
+
+The partition is 205.74 x 103.95 um, which holds the first synthesis at 53%
+utilisation with the long side on the spine. Its signal pins are on M5 along
+the north edge in bus order from west to east: ``in_``, ``seq_``, ``ph_``,
+``cfg_``, clock, reset and test, ``out_`` and ``st_``. The four tile buffer
+RAMs stand on the south edge in two mirrored pairs around an 8 um pin
+channel, and the two FFT delay lines stand between the pairs with their pins
+toward the FFT. The logic fills the band along the spine edge. The
+partition routes on M1 to M5 and has its supply pins on M5 straps.
+
+The top is a long rectangle. From west to east it holds a west zone of
+30 um, four pairs of partitions with 10 um channels between them, and an
+east zone of 15 um. The spine between the rows is 10 um. South partitions
+(even numbers) are placed R0 and north partitions (odd numbers) MX, so that
+one abstract serves all eight and every partition's pins face the spine.
+The code-table RAM stands in the west zone with its pins to the east. All
+top cells are placed in the spine, the channels and the zones. Top signals
+route on M6 along the spine and on M7 across it, and M8 and M9 carry the
+power mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Partition outline
+     - 205.74 x 103.95 um
+   * - Die width
+     - 30 + 4 x 205.74 + 3 x 10 + 15 = 897.96 um
+   * - Die height
+     - 2 x 103.95 + 10 = 217.90 um
+
+Clock tree
+~~~~~~~~~~
+
+clk enters at the middle of the north edge and comes down the channel
+between pairs 1 and 2 on M7 to a root at the centre of the spine. A trunk
+runs west and east along the spine with a tap at each pair. The top's tree
+is balanced so that its station registers see the same arrival as the
+registers inside the partitions.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because their drops add: 1% inside a partition, from its M5 supply pins to
+its cells, and 2% from the bumps to the partitions' pins. The top's analysis
+draws each partition's power, from the partition's own sign-off workload
+with its macros, at the partition's M5 supply pins. The RAMs count 3 mW for
+each 256 x 64 and 1.5 mW for each register file.
+
 Reset
 -----
 
@@ -399,7 +507,10 @@ west zone and then the same stations as the commands, so all eight partitions
 leave reset in the same cycle. All registers behind it are reset
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
 rst_n resets the datapath, the sequencer, the register file and the credit
-count, and leaves the register port's handshake alone.
+count, and leaves the register port's handshake alone. The code table is a
+RAM that no reset touches, so it keeps its contents through both resets.
+Only the window registers ``CODE_ADDR``, ``CODE_DATA_LO`` and
+``CODE_DATA_HI`` return to their reset values.
 
 in_ready falls on the first clock edge at which the synchronised reset is
 asserted, and the input logic enters reset one edge later, so no beat is
