@@ -289,7 +289,7 @@ module mdx_tb;
   endtask
 
   // Write the code table through the window
-  task automatic load_code();
+  task automatic load_code_body();
     write(CODE_ADDR, 0);
     for (int i = 0; i < 256; i++) begin
       write(CODE_DATA_LO, case_code[i][31:0]);
@@ -312,7 +312,7 @@ module mdx_tb;
     expect_value(CODE_ADDR, 32'hFFFF_FFFF, (word + 1) % 256, "CODE_ADDR after a read");
   endtask
 
-  // Program the case's registers and code table
+  // Program the case's registers
   task automatic program_case_body(input int limit);
     write_check(FRAME_TILES, case_regs[0][31:0], 32'h3F, "FRAME_TILES");
     write_check(THRESHOLD, case_regs[1][31:0], 32'hFFFF_FFFF, "THRESHOLD");
@@ -320,7 +320,6 @@ module mdx_tb;
     write_check(PHASE_RANGE, case_regs[3][31:0], 32'hFFFF, "PHASE_RANGE");
     write_check(PHASE_OFFSET, case_regs[4][31:0], 32'hFFFF, "PHASE_OFFSET");
     set_credit_limit_body(limit >= 0 ? limit : int'(case_regs[5][9:0]));
-    load_code();
     write(STATUS, STICKY_BITS);
     write(SATURATION, 32'hFFFF);
     expect_value(STATUS, STATE_BITS | STICKY_BITS, IDLE, "STATUS before ENABLE");
@@ -388,7 +387,7 @@ module mdx_tb;
   endtask
 
   // Serve the long steps from one process, so the callers stay small
-  typedef enum {STEP_NONE, STEP_LOAD, STEP_PROGRAM, STEP_START, STEP_WAIT, STEP_END, STEP_RESET_VALUES,
+  typedef enum {STEP_NONE, STEP_LOAD, STEP_CODE, STEP_PROGRAM, STEP_START, STEP_WAIT, STEP_END, STEP_RESET_VALUES,
                 STEP_CODE_WORD, STEP_CREDIT_LIMIT} step_t;
   step_t step = STEP_NONE;
   string step_name = "";
@@ -399,6 +398,7 @@ module mdx_tb;
       wait (step != STEP_NONE);
       case (step)
         STEP_LOAD:         load_case_body(step_name);
+        STEP_CODE:         load_code_body();
         STEP_PROGRAM:      program_case_body(step_value);
         STEP_START:        start_case_body(step_value != 0);
         STEP_WAIT:         wait_outputs_body();
@@ -421,6 +421,10 @@ module mdx_tb;
 
   task automatic load_case(input string name);
     do_step(STEP_LOAD, name, 0);
+  endtask
+
+  task automatic load_code();
+    do_step(STEP_CODE, "", 0);
   endtask
 
   task automatic program_case(input int limit);
@@ -453,10 +457,22 @@ module mdx_tb;
 
   task automatic run_case(input string name, input int limit);
     load_case(name);
+    load_code();
     program_case(limit);
     start_case(1'b1);
     wait_outputs();
     end_case(0);
+  endtask
+
+  // Wait for a number of output beats, watching for a stall
+  task automatic wait_received(input int count, input string what);
+    while (u_checker.received < count) begin
+      @(posedge clk);
+      if (u_checker.cycle - u_checker.last_progress > STALL_CYCLES) begin
+        fail({"no output ", what});
+        finish_run();
+      end
+    end
   endtask
 
   // Main reset for a number of clk cycles
@@ -498,7 +514,20 @@ module mdx_tb;
   task automatic test_workload();
     int columns;
     u_angle.latency = 6;
-    run_case("workload", 512);
+    load_case("workload");
+    load_code();
+    program_case(512);
+    start_case(1'b1);
+
+    // Write new settings while the first tile is processed. They take effect
+    // at the next frame, so this frame must still match its expected output.
+    wait_received(TILE_OUTPUTS / 2, "before the settings change");
+    write_check(THRESHOLD, ~case_regs[1][31:0], 32'hFFFF_FFFF, "THRESHOLD during the frame");
+    write_check(OUT_SHIFT, case_regs[2][31:0] ^ 32'h4, 32'hF, "OUT_SHIFT during the frame");
+    write_check(PHASE_RANGE, case_regs[3][31:0] ^ 32'hFFFF, 32'hFFFF, "PHASE_RANGE during the frame");
+    $display("[%0t] settings changed at output beat %0d", $realtime, u_checker.received);
+    wait_outputs();
+    end_case(0);
 
     // Steady state: the distance between the first output beats of the second
     // and the last column, over the columns between them.
@@ -512,8 +541,24 @@ module mdx_tb;
     $display("FIGURE traffic_end_ns %0d", longint'(u_checker.traffic_end * clk_period));
   endtask
 
-  task automatic test_credits128();
+  // The credit and alignment frames share the short case's code table
+  task automatic test_credits_alignment();
     load_case("short");
+    load_code();
+    credits128_frame();
+
+    // Start each credit frame from reset, as it would in a run of its own
+    main_reset(16);
+    late_credits_frame();
+
+    // Return to the wait after reset, where beats without in_first raise no error
+    main_reset(16);
+    u_angle.latency = 8;
+    u_angle.alternate = 1'b0;
+    alignment_frame();
+  endtask
+
+  task automatic credits128_frame();
     write(CREDIT_LIMIT, 5);
     expect_value(CREDIT_LIMIT, 32'hFFFF_FFFF, 128, "CREDIT_LIMIT after a write of 5");
     program_case(128);
@@ -531,12 +576,16 @@ module mdx_tb;
     $display("sweep distance %0d to %0d cycles", u_checker.sweep_gap_min, u_checker.sweep_gap_max);
   endtask
 
-  task automatic test_late_credits();
+  task automatic late_credits_frame();
     // Credits come back at the earliest edge for even sweeps and one edge later
     // for odd ones, so one of the two sweep parities waits an odd number of cycles.
     u_angle.latency = 0;
     u_angle.alternate = 1'b1;
-    run_case("short", 128);
+    u_checker.clear_gaps();
+    program_case(128);
+    start_case(1'b1);
+    wait_outputs();
+    end_case(0);
     $display("column_cycles %0d", u_checker.column_cycles(0, 7));
     $display("output sweep distance after prompt credits %0d to %0d cycles, after late credits %0d to %0d cycles",
              u_checker.output_gap_min[1], u_checker.output_gap_max[1], u_checker.output_gap_min[0],
@@ -546,6 +595,7 @@ module mdx_tb;
   task automatic test_reader_pause();
     int pause_at;
     load_case("workload");
+    load_code();
     program_case(512);
     start_case(1'b0);
     u_reader.gap_percent = 3;
@@ -561,7 +611,9 @@ module mdx_tb;
         finish_run();
       end
     end
-    repeat (400) @(posedge clk);
+
+    // Resume once the block counts as idle for the latency check
+    repeat (u_checker.IDLE_GAP + 10) @(posedge clk);
     $display("[%0t] reader resumes at beat %0d", $realtime, pause_at);
     queue_input(pause_at, case_beats);
     wait_outputs();
@@ -569,100 +621,22 @@ module mdx_tb;
     if (u_checker.latencies.size() < 2) fail("the paused tile did not start from idle");
   endtask
 
-  task automatic test_reset_main();
-    real now, edge_time, release_time;
-    logic [31:0] value;
-    bit completed;
-    load_case("short");
+  // Both resets from a random state, then a main reset and register port
+  // resets during traffic, all on one load of the code table
+  task automatic test_resets();
+    reset_from_random_state();
+    load_code();
     program_case(-1);
     start_case(1'b1);
-
-    // Second frame: its first part goes in, the rest waits for output to flow
-    for (int i = 0; i < 300; i++) u_reader.push(1'b0, case_input[i][256], case_input[i][255:0]);
-    while (u_reader.pending() != 0 || u_checker.received < 300) begin
-      @(posedge clk);
-      if (u_checker.cycle - u_checker.last_progress > STALL_CYCLES) begin
-        fail("no output before the main reset");
-        finish_run();
-      end
-    end
-    u_reader.gap_percent = 50;
-    u_reader.gap_max = 3;
-    for (int i = 300; i < TILE_BEATS; i++) u_reader.push(1'b0, case_input[i][256], case_input[i][255:0]);
-    repeat (40) @(posedge clk);
-
-    // Time the release just before a reg_clk edge that starts an access
-    @(posedge reg_clk);
-    edge_time = $realtime;
-    release_time = edge_time + reg_period * $ceil((16.0 * clk_period + 1.0) / reg_period) - 0.1;
-    #(release_time - 16.0 * clk_period - $realtime);
-    $display("[%0t] rst_n asserted at output beat %0d, %0d beats of the next frame waiting", $realtime,
-             u_checker.received, u_reader.pending());
-    rst_n = 1'b0;
-    begin_reset();
-    u_angle.pulse_in_reset = 1'b1;
-    #(16.0 * clk_period);
-    rst_n = 1'b1;
-    u_angle.pulse_in_reset = 1'b0;
-    @(posedge reg_clk);
-    u_regs.start(1'b1, FRAME_TILES, case_regs[0][31:0]);
-    u_regs.finish(value, completed);
-    if (!completed) fail("access after rst_n release did not complete");
-    $display("[%0t] rst_n released, reprogramming", $realtime);
-    u_reader.gap_percent = 0;
-
-    // Fresh frame behind the old frame's remaining beats
-    program_case(-1);
-    u_checker.arm(case_outputs);
-    queue_input(0, case_beats);
-    write(CONTROL, 1);
+    main_reset_during_output();
+    register_resets_during_output();
     wait_outputs();
     end_case(0);
   endtask
 
-  task automatic test_reset_reg();
-    logic [31:0] value;
-    bit completed;
-    load_case("short");
-    program_case(-1);
-    start_case(1'b1);
-    while (u_checker.received < 2000) begin
-      @(posedge clk);
-      if (u_checker.cycle - u_checker.last_progress > STALL_CYCLES) begin
-        fail("no output before the register port reset");
-        finish_run();
-      end
-    end
-
-    // Abandon a CODE_ADDR write at each reg_clk offset of its handshake
-    for (int offset = 0; offset < 8; offset++) begin
-      automatic logic [31:0] written = 32'h40 + offset;
-      logic [31:0] prior;
-      read(CODE_ADDR, prior);
-      @(posedge reg_clk);
-      u_regs.start(1'b1, CODE_ADDR, written);
-      repeat (offset + 1) @(posedge reg_clk);
-      #(DRIVE);
-      reg_rst_n = 1'b0;
-      u_regs.reg_req = 1'b0;
-      repeat (4) @(posedge reg_clk);
-      #(DRIVE) reg_rst_n = 1'b1;
-      u_regs.start(1'b0, CODE_ADDR, 0);
-      u_regs.finish(value, completed);
-      if (!completed) fail($sformatf("read after reg_rst_n release (offset %0d) did not complete", offset));
-      if (value !== prior && value !== written) begin
-        fail($sformatf("CODE_ADDR 0x%08h after an abandoned write of 0x%08h over 0x%08h", value, written,
-                       prior));
-      end
-    end
-    $display("[%0t] register port reset 8 times during traffic", $realtime);
-    expect_value(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after register port resets");
-    wait_outputs();
-    end_case(0);
-  endtask
-
-  task automatic test_reset_both();
+  task automatic reset_from_random_state();
     int beats;
+
     // Random start state
     for (int i = 0; i < 12; i++) begin
       automatic logic [7:0] addr = 8'(3 + next_random() % 5);
@@ -702,7 +676,83 @@ module mdx_tb;
     join
     check_reset_values();
     $display("[%0t] reset values checked", $realtime);
-    run_case("short", -1);
+  endtask
+
+  // Reset the main domain during a frame's output and start a fresh frame,
+  // relying on the code table to keep its contents
+  task automatic main_reset_during_output();
+    real edge_time, release_time;
+    logic [31:0] value;
+    bit completed;
+
+    // Second frame: its first part goes in, the rest waits for output to flow
+    for (int i = 0; i < 300; i++) u_reader.push(1'b0, case_input[i][256], case_input[i][255:0]);
+    while (u_reader.pending() != 0 || u_checker.received < 300) begin
+      @(posedge clk);
+      if (u_checker.cycle - u_checker.last_progress > STALL_CYCLES) begin
+        fail("no output before the main reset");
+        finish_run();
+      end
+    end
+    u_reader.gap_percent = 50;
+    u_reader.gap_max = 3;
+    for (int i = 300; i < TILE_BEATS; i++) u_reader.push(1'b0, case_input[i][256], case_input[i][255:0]);
+    repeat (40) @(posedge clk);
+
+    // Time the release just before a reg_clk edge that starts an access
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    release_time = edge_time + reg_period * $ceil((16.0 * clk_period + 1.0) / reg_period) - 0.1;
+    #(release_time - 16.0 * clk_period - $realtime);
+    $display("[%0t] rst_n asserted at output beat %0d, %0d beats of the next frame waiting", $realtime,
+             u_checker.received, u_reader.pending());
+    rst_n = 1'b0;
+    begin_reset();
+    u_angle.pulse_in_reset = 1'b1;
+    #(16.0 * clk_period);
+    rst_n = 1'b1;
+    u_angle.pulse_in_reset = 1'b0;
+    @(posedge reg_clk);
+    u_regs.start(1'b1, FRAME_TILES, case_regs[0][31:0]);
+    u_regs.finish(value, completed);
+    if (!completed) fail("access after rst_n release did not complete");
+    $display("[%0t] rst_n released, reprogramming the registers only", $realtime);
+    u_reader.gap_percent = 0;
+
+    // Fresh frame behind the old frame's remaining beats
+    program_case(-1);
+    u_checker.arm(case_outputs);
+    queue_input(0, case_beats);
+    write(CONTROL, 1);
+  endtask
+
+  // Abandon a CODE_ADDR write at each reg_clk offset of its handshake
+  task automatic register_resets_during_output();
+    logic [31:0] value;
+    bit completed;
+    wait_received(2000, "before the register port reset");
+    for (int offset = 0; offset < 8; offset++) begin
+      automatic logic [31:0] written = 32'h40 + offset;
+      logic [31:0] prior;
+      read(CODE_ADDR, prior);
+      @(posedge reg_clk);
+      u_regs.start(1'b1, CODE_ADDR, written);
+      repeat (offset + 1) @(posedge reg_clk);
+      #(DRIVE);
+      reg_rst_n = 1'b0;
+      u_regs.reg_req = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      #(DRIVE) reg_rst_n = 1'b1;
+      u_regs.start(1'b0, CODE_ADDR, 0);
+      u_regs.finish(value, completed);
+      if (!completed) fail($sformatf("read after reg_rst_n release (offset %0d) did not complete", offset));
+      if (value !== prior && value !== written) begin
+        fail($sformatf("CODE_ADDR 0x%08h after an abandoned write of 0x%08h over 0x%08h", value, written,
+                       prior));
+      end
+    end
+    $display("[%0t] register port reset 8 times during traffic", $realtime);
+    expect_value(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after register port resets");
   endtask
 
   task automatic test_reg_reset_sweep();
@@ -783,9 +833,8 @@ module mdx_tb;
     expect_value(SATURATION, 32'hFFFF_FFFF, 0, "SATURATION after clearing all");
   endtask
 
-  task automatic test_alignment();
+  task automatic alignment_frame();
     int stray_at;
-    load_case("short");
     program_case(-1);
 
     // Beats without in_first while waiting are dropped silently
@@ -871,18 +920,14 @@ module mdx_tb;
     repeat (4) @(posedge reg_clk);
 
     case (test_name)
-      "workload":        test_workload();
-      "credits128":      test_credits128();
-      "late_credits":    test_late_credits();
-      "reader_pause":    test_reader_pause();
-      "reset_main":      test_reset_main();
-      "reset_reg":       test_reset_reg();
-      "reset_both":      test_reset_both();
-      "reg_reset_sweep": test_reg_reset_sweep();
-      "target":          run_case("target", -1);
-      "thresholds":      test_thresholds();
-      "saturation":      test_saturation();
-      "alignment":       test_alignment();
+      "workload":          test_workload();
+      "credits_alignment": test_credits_alignment();
+      "reader_pause":      test_reader_pause();
+      "resets":            test_resets();
+      "reg_reset_sweep":   test_reg_reset_sweep();
+      "target":            run_case("target", -1);
+      "thresholds":        test_thresholds();
+      "saturation":        test_saturation();
       default:           fail({"unknown test ", test_name});
     endcase
     finish_run();

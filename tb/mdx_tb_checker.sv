@@ -77,6 +77,14 @@ module mdx_tb_checker (
     end
   endfunction
 
+  // Start the sweep distance figures afresh
+  function automatic void clear_gaps();
+    sweep_gap_min = 1 << 30;
+    sweep_gap_max = 0;
+    output_gap_min = '{1 << 30, 1 << 30};
+    output_gap_max = '{0, 0};
+  endfunction
+
   function automatic void disarm();
     armed = 1'b0;
   endfunction

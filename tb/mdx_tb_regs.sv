@@ -20,6 +20,7 @@ module mdx_tb_regs (
   int accesses = 0;
   int abandoned = 0;
   bit verbose = 0;
+  realtime ack_low_edge = -1.0;
 
   // Drive outputs
   initial begin
@@ -40,7 +41,10 @@ module mdx_tb_regs (
     int cycles;
     rdata = 32'h0;
     completed = 1'b0;
-    @(posedge reg_clk);
+
+    // Raise the request on the edge that saw the last reg_ack fall, as a
+    // registered master would, instead of idling for one more cycle
+    if ($realtime != ack_low_edge) @(posedge reg_clk);
     while (!reg_rst_n) @(posedge reg_clk);
 
     // Wait for the previous acknowledge to fall
@@ -99,6 +103,7 @@ module mdx_tb_regs (
         return;
       end
     end while (reg_ack);
+    ack_low_edge = $realtime;
     accesses++;
     completed = 1'b1;
     if (verbose) begin
