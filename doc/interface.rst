@@ -493,7 +493,9 @@ pin register.
 
 - A sweep starts in the cycle S in which ``seq_sweep`` is 1. The phasor of
   sample n of the sweep is on ``ph_i`` and ``ph_q`` in cycle S + n. The next
-  ``seq_sweep`` comes at S + 128 or later, and at an even distance.
+  ``seq_sweep`` comes at S + 128 or later. A distance of
+  ``SWEEP_WRITE_DONE`` cycles or less is always even, so that a read never
+  meets a write-back of the previous sweep.
 - ``cfg_threshold`` and ``cfg_out_shift`` are taken in cycle S and apply to
   that sweep.
 - Input samples arrive in tile order, and the tile buffer fills bank 0 with

@@ -63,7 +63,9 @@ for gaps.
 
 A sweep's 128 samples are issued on consecutive cycles without a stall. A
 new sweep starts only on the read phase of the tile buffer, so the distance
-between two sweep starts is always even and at least 128 cycles.
+between two sweep starts of a tile is always even and at least 128 cycles.
+The first sweep of a tile waits for every write-back of the previous tile
+and starts a new read phase.
 
 Processing of one column
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -106,7 +106,7 @@ module mdx_canceller #(
 
   // Subtract and saturate both samples of the word
   logic [3:0][18:0] regen_part;
-  logic [3:0][19:0] exact;
+  logic [19:0]      exact [4];
   logic [63:0]      difference;
   logic [3:0]       clip;
   logic             clipped;

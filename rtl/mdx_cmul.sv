@@ -54,7 +54,7 @@ module mdx_cmul #(
 
     // The +1 of an inverted row goes into a free low bit of the next row
     for (int k = 1; k < 8; k++) begin
-      rows[k][2*k-2] = digits[3*k-1] ^ negate;
+      rows[k] = rows[k] | (WIDTH'(digits[3*k-1] ^ negate) << (2 * k - 2));
     end
     return rows;
   endfunction

@@ -315,8 +315,17 @@ module mdx_fft (
 
   assign sweep_continues = input_active && (input_position != 7'd127);
 
+  // Enable the checks after a full reset
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (sweep_continues == (in_valid && !in_start));
       assert (pipe_enable || !(input_active || stage1_active || twiddle1_active || stage3_active
                                || twiddle2_active || stage5_active || twiddle3_active || out_valid));

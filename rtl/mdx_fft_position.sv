@@ -31,9 +31,18 @@ module mdx_fft_position (
     end
   end
 
+  // Enable the checks after a full reset
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   // Check that sweeps never overlap
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(start_next && active && position != 7'd127));
     end
   end

@@ -71,11 +71,11 @@ module mdx_output_stage #(
     spectrum_im <= fft_im;
   end
 
-  // Picks of the sweep
-  logic [1:0][SLOTS-1:0][6:0]  pick_bin;
-  logic [1:0][SLOTS-1:0][27:0] pick_re;
-  logic [1:0][SLOTS-1:0][27:0] pick_im;
-  logic [1:0][SLOTS-1:0]       pick_valid;
+  // Picks of the sweep, pass p and slot s at index SLOTS p + s
+  logic [2*SLOTS-1:0][6:0]  pick_bin;
+  logic [2*SLOTS-1:0][27:0] pick_re;
+  logic [2*SLOTS-1:0][27:0] pick_im;
+  logic [2*SLOTS-1:0]       pick_valid;
 
   always_ff @(posedge clk) begin
     if (fft_valid & fft_start) begin
@@ -95,9 +95,9 @@ module mdx_output_stage #(
       restore_sum_re[p] = '0;
       restore_sum_im[p] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (pick_valid[p][slot] && pick_bin[p][slot] == spectrum_bin) begin
-          restore_sum_re[p] = restore_sum_re[p] | pick_re[p][slot];
-          restore_sum_im[p] = restore_sum_im[p] | pick_im[p][slot];
+        if (pick_valid[SLOTS*p + slot] && pick_bin[SLOTS*p + slot] == spectrum_bin) begin
+          restore_sum_re[p] = restore_sum_re[p] | pick_re[SLOTS*p + slot];
+          restore_sum_im[p] = restore_sum_im[p] | pick_im[SLOTS*p + slot];
         end
       end
     end

@@ -313,6 +313,15 @@ module mdx_part
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Enable the checks after a full reset
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .checking (checking)
+  );
+
   // Write-back of a cancelling sweep ends at S + SWEEP_WRITE_DONE. The next
   // sweep can start before that, so the age of the one before is kept too.
   logic [7:0] sweep_age;
@@ -334,7 +343,7 @@ module mdx_part
   assign last_write = residual_valid && residual_last;
 
   always_ff @(posedge clk) begin
-    if (reset_n && last_write) begin
+    if (checking && reset_n && last_write) begin
       if (sweep_age >= 8'(SWEEP_WRITE_DONE)) begin
         assert (sweep_age == 8'(SWEEP_WRITE_DONE));
       end else begin
@@ -363,7 +372,7 @@ module mdx_part
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && fft_out_valid && fft_out_start) begin
+    if (checking && reset_n && fft_out_valid && fft_out_start) begin
       if (fft_age >= 8'(FFT_LATENCY)) begin
         assert (fft_age == 8'(FFT_LATENCY));
       end else begin
@@ -389,7 +398,7 @@ module mdx_part
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && store_write) begin
+    if (checking && reset_n && store_write) begin
       assert (!restore_pending[store_tx]);
     end
   end

@@ -1,5 +1,7 @@
 // Partition control
-module mdx_part_ctrl (
+module mdx_part_ctrl
+  import mdx_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -91,13 +93,7 @@ module mdx_part_ctrl (
 
   always_ff @(posedge clk) begin
     if (sweep) begin
-      queue[write_pointer] <= '{
-        pass: sweep_pass,
-        tx: sweep_tx,
-        first: sweep_first,
-        threshold: sweep_threshold,
-        out_shift: sweep_out_shift
-      };
+      queue[write_pointer] <= {sweep_pass, sweep_tx, sweep_first, sweep_threshold, sweep_out_shift};
     end
   end
 
@@ -114,14 +110,23 @@ module mdx_part_ctrl (
     end
   end
 
+  // Enable the checks after a full reset
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(sweep && queued == 2'(QUEUE_DEPTH) && !spectrum_start));
       assert (!(spectrum_start && queued == '0));
     end
   end
 
-  // Sweep distance is even and at least 128
+  // Sweep distance is at least 128, and even while the previous sweep may still write back
   logic [7:0] since_sweep;
   logic       sweep_seen;
 
@@ -140,8 +145,8 @@ module mdx_part_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && sweep && sweep_seen) begin
-      assert (since_sweep >= 8'd128 && !since_sweep[0]);
+    if (checking && rst_n && sweep && sweep_seen) begin
+      assert (since_sweep >= 8'd128 && (!since_sweep[0] || since_sweep > 8'(SWEEP_WRITE_DONE)));
     end
   end
 

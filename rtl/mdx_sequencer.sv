@@ -331,11 +331,27 @@ module mdx_sequencer
 
   assign seq_sweep = sweep_delay[PHASOR_LATENCY-1];
 
-  // Check the port, the sweep spacing and the credits
+  // Enable the checks after a full reset
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (rst_sync_n),
+    .checking (checking)
+  );
+
+  // Check the port, the sweep spacing and the credits. A sweep that follows
+  // the previous one by more than SWEEP_WRITE_DONE cycles may keep any phase.
+  logic [31:0] sweep_distance;
+
+  assign sweep_distance = 32'(DRAIN_WAIT + 1) - 32'(drain);
+
   always_ff @(posedge clk) begin
-    assert (rst_n || !in_ready);
-    if (rst_n) begin
-      assert (!(issue && (drain != '0)) || (((DRAIN_WAIT + 1 - int'(drain)) >= CHIRPS) && (((DRAIN_WAIT + 1 - int'(drain)) % 2) == 0)));
+    if (checking) begin
+      assert (rst_n || !in_ready);
+    end
+    if (checking && rst_n) begin
+      assert (!(issue && (drain != '0)) || ((sweep_distance >= CHIRPS) && (!sweep_distance[0] || (sweep_distance > SWEEP_WRITE_DONE))));
       assert (credit_count <= credit_limit);
     end
   end

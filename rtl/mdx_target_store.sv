@@ -39,10 +39,10 @@ module mdx_target_store #(
     logic [SLOTS-1:0]       valid;
   } entry_t;
 
-  entry_t [TRANSMITTERS-1:0][1:0] entry;
-  entry_t                         incoming;
+  entry_t entry [TRANSMITTERS][2];
+  entry_t incoming;
 
-  assign incoming = '{bin: write_bin, re: write_re, im: write_im, valid: write_valid};
+  assign incoming = {write_bin, write_re, write_im, write_valid};
 
   // One clock gate an entry, opened by its write
   for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_tx

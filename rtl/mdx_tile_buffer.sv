@@ -149,6 +149,15 @@ module mdx_tile_buffer (
 
   assign commit = access_write.valid & access_write.write_back;
 
+  // Enable the checks after a full reset
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   // Macros, bank b and receiver r at index 2 b + r
   logic [3:0]       macro_fill;
   logic [3:0]       macro_read;
@@ -187,7 +196,7 @@ module mdx_tile_buffer (
 
     // One access a macro and cycle
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checking && rst_n) begin
         assert (!(macro_read[m] && write));
         assert (!(macro_fill[m] && macro_commit[m]));
       end
@@ -216,7 +225,7 @@ module mdx_tile_buffer (
 
   // Reads on even and write-backs on odd cycles of the sweep's phase
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(fill_write && sweep_bank_busy != '0));
       assert (!(issue.valid && commit));
     end
