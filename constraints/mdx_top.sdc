@@ -59,20 +59,25 @@ set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
 # Input stream, west edge
+# The stream budgets hold in func. In shift the ports get half the period,
+# as every other port.
+set half [expr {$clk_period / 2.0}]
+set stream_in_max [expr {$mode eq "shift" ? $half : 400}]
+set stream_out_max [expr {$mode eq "shift" ? $half : 425}]
+set credit_max [expr {$mode eq "shift" ? $half : 380}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 400 $stream_in
+set_input_delay {*}$outside -max $stream_in_max $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
-set_output_delay {*}$outside -max 400 [get_ports in_ready]
+set_output_delay {*}$outside -max $stream_in_max [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # Output stream and credit return, east edge
-set_output_delay {*}$outside -max 425 [get_ports {out_valid out_first out_data[*]}]
+set_output_delay {*}$outside -max $stream_out_max [get_ports {out_valid out_first out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_first out_data[*]}]
-set_input_delay {*}$outside -max 380 [get_ports out_credit]
+set_input_delay {*}$outside -max $credit_max [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]
 
 # Test ports in clk, half the period
-set half [expr {$clk_period / 2.0}]
 set_input_delay {*}$outside -max $half [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $half $clk_scan_in
@@ -114,6 +119,18 @@ if {$mode eq "shift"} {
 # they run at 10 ns in shift, which sign-off times as its own mode.
 if {$mode eq "flow"} {
   set_false_path -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# Scan paths in func
+# scan_en is held at 0 in func, so every scan flip-flop takes D, and the
+# scan inputs of the flip-flops and partitions and the scan_out ports carry
+# nothing that the function uses. The shift mode times them at 10 ns.
+if {$mode eq "func"} {
+  set scan_pins [get_pins -quiet {*/SI u_part*/scan_in[*]}]
+  if {[llength $scan_pins] > 0} {
+    set_false_path -to $scan_pins
+  }
   set_false_path -to [get_ports {scan_out[*]}]
 }
 

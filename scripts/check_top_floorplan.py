@@ -160,20 +160,24 @@ def main():
     if inside:
         fail(f"{inside} standard cells lie on partitions")
 
-    # Stations along the spine
+    # Stations along the spine, or in a zone where the spine opens
+    west_x1 = die_x0 + plan["TOP_WEST_ZONE"]
+    east_x0 = die_x1 - plan["TOP_EAST_ZONE"]
     stations = outside = 0
     for inst in block.getInsts():
         if re.match(SPINE_STATIONS, inst.getName()) and inst.getMaster().isSequential():
             stations += 1
             box = inst.getBBox()
-            if um(box.yMin()) < spine_y0 - TOLERANCE or um(box.yMax()) > spine_y1 + TOLERANCE:
+            in_spine = um(box.yMin()) >= spine_y0 - TOLERANCE and um(box.yMax()) <= spine_y1 + TOLERANCE
+            in_zone = um(box.xMax()) <= west_x1 or um(box.xMin()) >= east_x0
+            if not (in_spine or in_zone):
                 outside += 1
     if stations == 0:
         fail("no station flip-flops found")
     elif outside:
-        fail(f"{outside} of {stations} station flip-flops lie outside the spine")
+        fail(f"{outside} of {stations} station flip-flops lie outside the spine and the zones")
     else:
-        note(f"{stations} station flip-flops in the spine")
+        note(f"{stations} station flip-flops in the spine and the zones")
 
     # Pins on their edges and layers
     channel_x0 = die_x0 + plan["TOP_WEST_ZONE"] + pitch + width

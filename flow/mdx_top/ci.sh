@@ -15,7 +15,10 @@ bench_cores=$(( cores >= 12 ? 2 : 1 ))
 rm -rf "$work"
 mkdir -p "$work/steps"
 : "${FLOW_HOME:?ci: FLOW_HOME is not set}"
-source_dont_use=$(make -s -f flow/common/dont_use.mk print-flow-dont-use)
+# Run every make below as a fresh one, outside the make that started CI
+unset MAKEFLAGS MFLAGS MAKELEVEL
+dont_use=$(make -s --eval 'show-dont-use: ; @echo $(FLOW_DONT_USE)' -f flow/common/dont_use.mk show-dont-use)
+[ -n "$dont_use" ] || { echo "ci: no FLOW_DONT_USE in flow/common/dont_use.mk"; exit 1; }
 start=$(date +%s)
 
 # Run one step, log it and record its verdict
@@ -47,8 +50,11 @@ skipped() {
 no_match() {
   local what=$1 pattern=$2
   shift 2
-  local found
-  found=$(grep -HnE "$pattern" "$@" 2>/dev/null | head -20)
+  local found file
+  for file in "$@"; do
+    [ -f "$file" ] || { echo "no log $file to search for $what"; return 1; }
+  done
+  found=$(grep -HnE "$pattern" "$@" | head -20)
   if [ -n "$found" ]; then
     echo "$what:"
     echo "$found"
@@ -64,31 +70,34 @@ signoff_bench() {
     --out "$work/signoff_${level}_bench"
 }
 
-# Partition: flow to global placement, then its checks
+# Partition: flow through global placement to a legal placement, then its
+# checks, which need cells on their rows
 part_results=$work/flow_part/results/asap7/mdx_part/base
 part_logs=$work/flow_part/logs/asap7/mdx_part/base
 part_orfs=(make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/mdx_part/config.mk" WORK_HOME="$work/flow_part"
-  NUM_CORES="$flow_cores" DONT_USE_CELLS="$source_dont_use")
+  NUM_CORES="$flow_cores" DONT_USE_CELLS="$dont_use")
 
 part_lane() {
-  step part_flow "${part_orfs[@]}" "$part_results/3_3_place_gp.odb" || {
+  step part_flow "${part_orfs[@]}" "$part_results/3_place.odb" || {
     for name in part_constraints part_macros part_supply part_early part_floorplan; do skipped $name part_flow; done
     return
   }
-  step part_constraints flow_constraints "$part_logs" "$part_results/3_3_place_gp.odb" "$root/constraints/mdx_part.sdc"
-  step part_macros flow_macros "$part_logs" "$part_results/3_3_place_gp.odb" "$root/constraints/mdx_part.sdc"
-  step part_supply flow_supply "$part_logs" "$part_results/3_3_place_gp.odb" "$root/constraints/mdx_part.sdc"
-  step part_early signoff run signoff/mdx_part.toml -j "$flow_cores" --early "$part_results/3_3_place_gp.odb" \
+  local libs
+  libs=$("${part_orfs[@]}" -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+  step part_constraints flow_constraints "$part_logs" "$part_results/3_place.odb" "$root/constraints/mdx_part.sdc" "$libs" ""
+  step part_macros flow_macros "$part_logs" "$part_results/3_place.odb" 3_5_place_dp.log
+  step part_supply flow_supply "$part_logs" "$part_results/3_place.odb"
+  step part_early signoff run signoff/mdx_part.toml -j "$flow_cores" --early "$part_results/3_place.odb" \
     --out "$work/signoff_mdx_part_early"
   step part_floorplan openroad -exit -no_splash -threads "$flow_cores" -python scripts/check_floorplan.py \
-    --odb "$part_results/3_3_place_gp.odb" --config flow/mdx_part/config.mk
+    --odb "$part_results/3_place.odb" --config flow/mdx_part/config.mk
 }
 
 # Top: flow to placement on the partition's stand-in views, then its checks
 top_results=$work/flow_top/results/asap7/mdx_top/base
 top_logs=$work/flow_top/logs/asap7/mdx_top/base
 top_orfs=(make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/mdx_top/config.mk" WORK_HOME="$work/flow_top"
-  NUM_CORES="$flow_cores" DONT_USE_CELLS="$source_dont_use" PART_VIEWS="$work/standin")
+  NUM_CORES="$flow_cores" DONT_USE_CELLS="$dont_use" PART_VIEWS="$work/standin")
 
 top_lane() {
   step top_standin python3 flow/mdx_top/standin_part.py "$work/standin" || return
@@ -96,9 +105,12 @@ top_lane() {
     for name in top_constraints top_macros top_supply top_early top_floorplan; do skipped $name top_flow; done
     return
   }
-  step top_constraints flow_constraints "$top_logs" "$top_results/3_place.odb" "$root/constraints/mdx_top.sdc"
-  step top_macros flow_macros "$top_logs" "$top_results/3_place.odb" "$root/constraints/mdx_top.sdc"
-  step top_supply flow_supply "$top_logs" "$top_results/3_place.odb" "$root/constraints/mdx_top.sdc"
+  local libs
+  libs=$("${top_orfs[@]}" -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+  step top_constraints flow_constraints "$top_logs" "$top_results/3_place.odb" "$root/constraints/mdx_top.sdc" "$libs" \
+    CLK_PERIOD_PS=943
+  step top_macros flow_macros "$top_logs" "$top_results/3_place.odb" 3_5_place_dp.log
+  step top_supply flow_supply "$top_logs" "$top_results/3_place.odb"
   step top_early signoff run signoff/mdx_top.toml -j "$flow_cores" -D part_views="$work/standin" \
     --early "$top_results/3_place.odb" --out "$work/signoff_mdx_top_early"
   step top_floorplan openroad -exit -no_splash -threads "$flow_cores" -python scripts/check_top_floorplan.py \
@@ -106,21 +118,26 @@ top_lane() {
 }
 
 # Flow logs and databases: constraints, macros and supplies
+# Each takes the stage logs and the placed database. The constraints are
+# read in func, as sign-off reads them.
 flow_constraints() {
-  local logs=$1 odb=$2 sdc=$3
-  no_match "unmatched constraints" "STA-(0337|0338|0339|0340|0341|0342|0349|0350|0351|0352|0353)|not found|matches nothing" \
-    "$logs"/2_1_floorplan.log || return 1
-  ODB=$odb SDC=$sdc CHECK=constraints openroad -exit -no_splash -threads 1 "$root/flow/mdx_top/ci_checks.tcl"
+  local logs=$1 odb=$2 sdc=$3 libs=$4 vars=$5
+  no_match "unmatched constraints" "\[(WARNING|ERROR) STA-0[0-9]{3}\].*(not found|no valid objects)|\[ERROR STA-" \
+    "$logs"/2_1_floorplan.log "$logs"/3_*.log || return 1
+  ODB=$odb SDC=$sdc LIBS=$libs SDC_MODE=func SDC_VARS=$vars CHECK=constraints \
+    openroad -exit -no_splash -threads 1 "$root/flow/mdx_top/ci_checks.tcl"
 }
 
 flow_macros() {
-  no_match "macro placement errors" "\[(ERROR|WARNING) MPL-" "$1"/2_2_floorplan_macro.log || return 1
-  ODB=$2 SDC=$3 CHECK=macros openroad -exit -no_splash -threads 1 "$root/flow/mdx_top/ci_checks.tcl"
+  local logs=$1 odb=$2 last=$3
+  no_match "macro placement errors" "\[(WARNING|ERROR) (MPL|DPL)-" "$logs"/2_2_floorplan_macro.log "$logs/$last" || return 1
+  ODB=$odb CHECK=macros openroad -exit -no_splash -threads 1 "$root/flow/mdx_top/ci_checks.tcl"
 }
 
 flow_supply() {
-  no_match "supply warnings" "\[(ERROR|WARNING) PDN-" "$1"/2_4_floorplan_pdn.log || return 1
-  ODB=$2 SDC=$3 CHECK=supply openroad -exit -no_splash -threads 1 "$root/flow/mdx_top/ci_checks.tcl"
+  local logs=$1 odb=$2
+  no_match "supply warnings" "\[(WARNING|ERROR) PDN-" "$logs"/2_4_floorplan_pdn.log || return 1
+  ODB=$odb CHECK=supply openroad -exit -no_splash -threads 1 "$root/flow/mdx_top/ci_checks.tcl"
 }
 
 export -f step skipped no_match flow_constraints flow_macros flow_supply

@@ -1,8 +1,9 @@
 # Landing checks on a placed database
 #
-# Environment: ODB (the database), SDC (the flow's constraints), LIBS (the
-# flow's Liberty files) and CHECK (constraints, macros or supply). Exits with
-# 1 and one line for each violation.
+# Environment: ODB (the database), CHECK (constraints, macros or supply), and
+# for constraints SDC, LIBS (the slow corner's Liberty files), SDC_MODE and
+# SDC_VARS (NAME=VALUE words), which are set as sign-off sets a mode's vars.
+# Exits with 1 and one line for each violation.
 
 set failures 0
 proc violation { message } {
@@ -16,9 +17,18 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 switch $::env(CHECK) {
   constraints {
-    # Read the flow's constraints and check that every endpoint is timed
+    # Read the constraints in a mode and check that every endpoint is timed
     foreach lib $::env(LIBS) {
       read_liberty $lib
+    }
+    if { [info exists ::env(SDC_MODE)] } {
+      set ::SIGNOFF_MODE $::env(SDC_MODE)
+      set ::env(SIGNOFF_MODE) $::env(SDC_MODE)
+    }
+    foreach setting [expr { [info exists ::env(SDC_VARS)] ? $::env(SDC_VARS) : "" }] {
+      lassign [split $setting =] name value
+      set ::$name $value
+      set ::env($name) $value
     }
     with_output_to_variable sdc_log { read_sdc $::env(SDC) }
     puts $sdc_log
@@ -31,11 +41,37 @@ switch $::env(CHECK) {
       check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
     puts $setup_log
+
+    # Accept an endpoint that check_setup lists only if a maximum delay bounds
+    # it (a crossing or a reset synchroniser), or if it is a scan input, which
+    # the func constraints except with a written reason
+    set in_list 0
+    set bounded 0
+    set scan 0
     foreach line [split $setup_log "\n"] {
-      if { [regexp -nocase {warning|error|unconstrained|no clock|loop} $line] } {
+      if { [regexp {unconstrained endpoints} $line] } {
+        set in_list 1
+        continue
+      }
+      if { $in_list && [regexp {^\s+(\S+)$} $line -> name] } {
+        if { [regexp {/SI$|^u_part[0-9]+/scan_in} $name] } {
+          incr scan
+          continue
+        }
+        set pins [get_pins -quiet $name]
+        if { [llength $pins] == 1 && [get_property $pins slack_max] ne "INF" } {
+          incr bounded
+        } else {
+          violation "check_setup: $name is not timed"
+        }
+        continue
+      }
+      set in_list 0
+      if { [regexp -nocase {warning|error} $line] } {
         violation "check_setup: $line"
       }
     }
+    puts "ci_checks: $bounded endpoints bounded by a maximum delay alone, $scan scan inputs excepted"
   }
 
   macros {
@@ -74,6 +110,8 @@ switch $::env(CHECK) {
 
   supply {
     # Check that every supply pin is on a net and each supply net is one grid
+    # Connect the cells that repair added first, as the flow's last stage does.
+    global_connect
     set pins 0
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
@@ -98,8 +136,12 @@ switch $::env(CHECK) {
       if { ![$net isSpecial] || [$net getSigType] ni {POWER GROUND} } {
         continue
       }
-      if { [catch { check_power_grid -net [$net getName] } message] } {
+      set report [file join [file dirname $::env(ODB)] ci_grid_[$net getName].rpt]
+      file delete $report
+      if { [catch { check_power_grid -net [$net getName] -error_file $report } message] } {
         violation "supply: [$net getName]: $message"
+      } elseif { [file exists $report] && [file size $report] > 0 } {
+        violation "supply: [$net getName] has unconnected shapes or pins, see $report"
       }
     }
   }

@@ -25,6 +25,10 @@ GAP_SLOTS = 2
 # setup uncertainty of 28 ps
 INSIDE_PS = 215.0
 PIN_CAP_FF = 0.6
+CONDITIONS = {"slow": (0.63, 100), "typical": (0.7, 25), "fast": (0.77, 0)}
+# The budget holds at the slow corner; the other corners scale it as the
+# kit's flip-flops scale their clock-to-output
+SCALE = {"slow": 1.0, "typical": 0.8, "fast": 0.65}
 
 
 def ports(rtl):
@@ -125,13 +129,17 @@ def write_lef(path, port_list, die, core, strap_pitch, strap_offset):
 
 
 def write_lib(path, port_list, corner):
+    voltage, temperature = CONDITIONS[corner]
+    inside = round(INSIDE_PS * SCALE[corner], 1)
     lines = [f"library (mdx_part_{corner}) {{",
              '  comment : "stand-in view from the port budget, not characterised" ;',
              "  delay_model : table_lookup ;",
              '  time_unit : "1ps" ;', '  voltage_unit : "1V" ;', '  current_unit : "1mA" ;',
              '  pulling_resistance_unit : "1kohm" ;', '  leakage_power_unit : "1nW" ;',
              "  capacitive_load_unit (1, ff) ;",
-             "  nom_process : 1 ;", "  nom_temperature : 25 ;", "  nom_voltage : 0.7 ;",
+             "  nom_process : 1 ;", f"  nom_temperature : {temperature} ;", f"  nom_voltage : {voltage} ;",
+             f"  operating_conditions (PVT_{corner}) {{ process : 1 ; temperature : {temperature} ; voltage : {voltage} ; }}",
+             f"  default_operating_conditions : PVT_{corner} ;",
              "  input_threshold_pct_rise : 50 ;", "  input_threshold_pct_fall : 50 ;",
              "  output_threshold_pct_rise : 50 ;", "  output_threshold_pct_fall : 50 ;",
              "  slew_lower_threshold_pct_rise : 10 ;", "  slew_upper_threshold_pct_rise : 90 ;",
@@ -151,15 +159,15 @@ def write_lib(path, port_list, corner):
         elif direction == "input":
             lines += [f"      capacitance : {PIN_CAP_FF} ;"]
             for kind in ("setup_rising", "hold_rising"):
-                value = INSIDE_PS if kind == "setup_rising" else 0.0
+                value = inside if kind == "setup_rising" else 0.0
                 lines += ["      timing () {", '        related_pin : "clk" ;', f"        timing_type : {kind} ;",
                           f'        rise_constraint (scalar) {{ values ("{value}") ; }}',
                           f'        fall_constraint (scalar) {{ values ("{value}") ; }}', "      }"]
         else:
             lines += ["      max_capacitance : 20 ;",
                       "      timing () {", '        related_pin : "clk" ;', "        timing_type : rising_edge ;",
-                      f'        cell_rise (scalar) {{ values ("{INSIDE_PS}") ; }}',
-                      f'        cell_fall (scalar) {{ values ("{INSIDE_PS}") ; }}',
+                      f'        cell_rise (scalar) {{ values ("{inside}") ; }}',
+                      f'        cell_fall (scalar) {{ values ("{inside}") ; }}',
                       '        rise_transition (scalar) { values ("20") ; }',
                       '        fall_transition (scalar) { values ("20") ; }', "      }"]
         lines += ["    }"]

@@ -8,6 +8,8 @@
 namespace eval stations {
   variable occupied
   variable fixed {}
+  variable site 0
+  variable row 0
 }
 
 proc stations::um { value } {
@@ -22,6 +24,7 @@ proc stations::dbu { value } {
 proc stations::map_rows { } {
   variable occupied
   array unset occupied
+  measure_site
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] ni {PLACED FIXED FIRM LOCKED} || [[$inst getMaster] isBlock] } {
@@ -33,8 +36,8 @@ proc stations::map_rows { } {
 
 proc stations::mark { box } {
   variable occupied
-  set site [site_width]
-  set row [row_height]
+  variable site
+  variable row
   for { set y [$box yMin] } { $y < [$box yMax] } { incr y $row } {
     for { set x [$box xMin] } { $x < [$box xMax] } { incr x $site } {
       set occupied($x,$y) 1
@@ -42,12 +45,13 @@ proc stations::mark { box } {
   }
 }
 
-proc stations::site_width { } {
-  return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-}
-
-proc stations::row_height { } {
-  return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+# Take the site size once, because each query of the rows builds a long list
+proc stations::measure_site { } {
+  variable site
+  variable row
+  set first [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set site [$first getWidth]
+  set row [$first getHeight]
 }
 
 # Rows whose span lies in y0..y1 (um), each as {y x0 x1 orientation} in DBU
@@ -80,16 +84,16 @@ proc stations::cells_of { prefix } {
 proc stations::pack { prefix x y0 y1 } {
   variable occupied
   variable fixed
+  variable site
   set cells [lsort -command stations::by_width [cells_of $prefix]]
   set rows [rows_between $y0 $y1]
-  set site [site_width]
   set target [dbu $x]
   set reach 0
   set placed 0
   set limit [dbu 60.0]
   while { $placed < [llength $cells] } {
-    # Widen the window by a few sites each round, on both sides of the target
-    set reach [expr { $reach + 8 * $site }]
+    # Widen the window by a micron each round, on both sides of the target
+    set reach [expr { $reach + [dbu 1.0] }]
     if { $reach > $limit } {
       utl::error FLW 951 "stations: $prefix does not fit within 60 um of x $x"
     }
@@ -123,7 +127,7 @@ proc stations::by_width { a b } {
 
 proc stations::free { x y width } {
   variable occupied
-  set site [site_width]
+  variable site
   for { set sx $x } { $sx < $x + $width } { incr sx $site } {
     if { [info exists occupied($sx,$y)] } {
       return 0

@@ -1,0 +1,85 @@
+# Girder-MDX
+
+Girder-MDX is the staggered-chirp MIMO demultiplexer of a cascaded radar
+processor, in ASAP7 at 1.06 GHz (943 ps). For every receiver's 128-chirp
+range column it removes each of twelve transmitters' pseudorandom start-offset
+phases, transforms the column with a 128-point Doppler FFT, picks the
+strongest targets, and cancels them from the column in place over two more
+passes. The top level, `mdx_top`, holds eight copies of one hardened
+partition, `mdx_part`, on a central spine, with the sequencer, phasor
+generator, code table, register port and the input, broadcast and output
+stations.
+
+![Placed partition mdx_part: FFT blue, target store orange, canceller green, tile buffer red, rotator purple, RAMs dark grey, other logic light grey](runs/mdx_part-placed.png)
+
+The design is **not signed off**. This revision holds the full-size RTL,
+its specification, model and testbench, the constraints, and both levels'
+flows through placement. Clock trees, routing, GDS and the full sign-off
+run are the next work.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Main clock, placed partition, SS with scan, OCV and uncertainty | WNS >= -47 ps at 943 ps | +6.9 ps | runs/mdx_part-first-placement.rst, run 2 |
+| Main clock, placed top, SS | WNS >= -47 ps at 943 ps | see runs/README.rst | runs/mdx_top-first-placement.rst |
+| Cycles per column (FIGURE column_cycles) | 6,400 | 4,609 | bench run `workload`, `signoff run --only bench` |
+| Input transport, west edge to partition register | 5 stages | 5 stages; tile latency 3,247 cycles on every tile | bench, every run |
+| Partition cells (synthesised) | 56,000 | 53,133 | runs/mdx_part-first-placement.rst, run 2 |
+| Top cells (own logic) | 28,000 | about 8,100 (Yosys, partitions as black boxes) | top synthesis |
+| SLVT share | 28% | 11.3% (partition) | runs/mdx_part-first-placement.rst, run 2 |
+| Partition utilisation | 53% start | 52.5% | runs/mdx_part-first-placement.rst, run 2 |
+| Channels between partitions | 10 um | 10 um by construction | flow/mdx_top |
+| Bus segment setup slack | 94.3 ps | not measured yet | |
+| Static IR drop | 1% partition, 2% top | not measured yet | |
+| Full sign-off | SIGNOFF PASS | not run yet | |
+
+Figures from a stand-in partition view are estimates and are marked so in
+runs/.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| rtl/ | SystemVerilog, one module per file |
+| sim/ | Simulation models of the RAM macros and the clock-gate cell |
+| model/ | Bit-accurate Python reference model and its checks |
+| tests/cases/ | Test vectors written by model/gen_cases.py and the unit vector scripts |
+| tb/ | Top-level testbench; tb/unit/ holds the unit benches |
+| tests/xprop/ | Four-state reset benches for Icarus |
+| constraints/ | SDC for each level, both modes |
+| flow/ | OpenROAD-flow-scripts configuration and hooks for each level |
+| signoff/ | Sign-off configuration, locked limits and the open items |
+| doc/ | Specification, interface, integration notes and design review |
+| runs/ | Run table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys
+with read_slang, OpenROAD, Verilator 5, Icarus Verilog 13 and KLayout.
+Python 3 with numpy runs the model.
+
+## Commands
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: sign-off of design and bench at both levels, the partition's flow through global placement with its checks, early sign-off at both levels, and the floorplan checks |
+| `make cases` | Writes the bench cases from the reference model |
+| `make model-test` | Runs the model's own checks |
+| `scripts/run_xprop.sh` | Four-state reset check of both levels in Icarus |
+| `make mdx_part-place` | Partition flow through placement |
+| `make mdx_top-place` | Top flow through placement |
+
+Build output goes to build/, which can be a link to a cache folder.
+
+## Status
+
+Closed in this revision: the full-size RTL of both levels, the bench with
+eight runs that pass on RTL, the reference model, the four-state reset check,
+and placement of both levels at the mission clock.
+
+Open, each with its figure in signoff/pending where the sign-off tool judges
+it: clock trees, routing, GDS, abstracts, the full sign-off run in both modes
+at both corners, flat timing across the levels, the bus plan, power and IR
+drop, the scan shift simulation, coverage and mutants.
