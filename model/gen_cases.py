@@ -125,19 +125,27 @@ def case_target(seed=102):
 def case_threshold(threshold, seed):
     rng = np.random.default_rng(seed)
     offsets = rng.integers(0, 1024, (M.TRANSMITTERS, M.CHIRPS))
-    settings = settings_for(1, threshold, 11)
+    # Keep THRESHOLD 0 at low level with almost no shift, so that every bit of
+    # the restored picks and of the rounding reaches the output unsaturated
+    low_level = threshold == 0
+    settings = settings_for(1, threshold, 1 if low_level else 11)
     truth = {}
 
     def column_signal(tile, p, column, c):
+        if low_level:
+            targets = random_targets(rng, 1.0, 4.0, 2)
+            truth[(tile, p, column)] = targets
+            return target_signal(c, targets) + noise(rng, 0.7)
         targets = random_targets(rng, 200, 2000, 2)
         truth[(tile, p, column)] = targets
         return target_signal(c, targets) + noise(rng, 30.0)
 
     x = fill_tiles(1, offsets, settings, column_signal)
     if threshold == 0:
-        text = ("One tile of targets and noise with THRESHOLD at 0, so every sweep of passes 0 "
-                "and 1 stores CANCEL_SLOTS picks. It tests the strictly-greater comparison at "
-                "the bottom of the range and a full target store.")
+        text = ("One tile of low-level targets (amplitudes 1 to 4) and noise with THRESHOLD at 0 "
+                "and OUT_SHIFT at 1, so every sweep of passes 0 and 1 stores CANCEL_SLOTS picks and "
+                "every bit of the restored picks and of the rounding reaches the output. It tests "
+                "the strictly-greater comparison at the bottom of the range and a full target store.")
     else:
         text = ("One tile of targets and noise with THRESHOLD at 0xFFFFFFFF, so no pick is ever "
                 "stored. The output is the rotated Doppler spectrum of the raw column, which "

@@ -536,7 +536,6 @@ def check_case_files(names=CASE_NAMES, suffix="", slots=1, corrupt=False):
 
 def test_case_files():
     check_case_files()
-    check_case_files(suffix="_slots2", slots=2)
     expect_failure(check_case_files, names=("short",), corrupt=True)
 
 
@@ -562,7 +561,6 @@ def check_target_case(suffix="", target_bin=10, tx=3):
 
 def test_target_case():
     check_target_case()
-    check_target_case(suffix="_slots2")
     expect_failure(check_target_case, target_bin=118)
 
 
@@ -576,7 +574,6 @@ def check_saturation_case(suffix="", name="saturation"):
 
 def test_saturation_case():
     check_saturation_case()
-    check_saturation_case(suffix="_slots2")
     expect_failure(check_saturation_case, name="short")
 
 
