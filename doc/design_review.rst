@@ -44,7 +44,7 @@ cases 12 to 15. No requirement was eased.
        started one cycle late reads word 0 in the cycle that writes word 63.
      - Sweeps start only at an even distance; a wait of one cycle becomes
        two.
-     - Tile-buffer and sequencer assertions; bench run ``late_credits``
+     - Tile-buffer and sequencer assertions; bench run ``credits_alignment`` (late credits)
    * - 4
      - Bank swap at the tile boundary was ill-defined
      - high
@@ -61,7 +61,7 @@ cases 12 to 15. No requirement was eased.
        column takes at least 6,280 cycles.
      - ``CREDIT_LIMIT`` resets to ``OUT_CREDITS`` (512); 384 or more keeps the
        stated rate, 128 is the least that makes progress.
-     - Bench runs ``workload`` (FIGURE column_cycles) and ``credits128``
+     - Bench runs ``workload`` (FIGURE column_cycles) and ``credits_alignment`` (128 credits)
    * - 6
      - A reset lost credits and could deadlock
      - high
@@ -69,7 +69,7 @@ cases 12 to 15. No requirement was eased.
        return stations.
      - The count resets to the limit and never rises above it; the angle
        stage is reset with the main domain.
-     - Bench runs ``reset_main`` and ``reset_both``; credit-limit assertion
+     - Bench run ``resets``; credit-limit assertion
    * - 7
      - in_ready accepted beats after rst_n fell
      - medium
@@ -114,7 +114,7 @@ cases 12 to 15. No requirement was eased.
        block stores as beat 0, so every later tile is shifted.
      - ``in_first`` marks a frame's first beat; after reset the input
        discards beats until ``in_first`` (interface, Frame alignment).
-     - Bench run ``reset_main`` with a reader that is not reset
+     - Bench run ``resets`` with a reader that is not reset
    * - 13
      - in_ready fell asynchronously into a running reader
      - high
@@ -133,7 +133,7 @@ cases 12 to 15. No requirement was eased.
      - Settings are taken at the first sweep of a frame; the code-table
        window and ``CREDIT_LIMIT`` are open only while idle, else
        ``ACCESS_ERROR``.
-     - Bench run ``alignment`` (ACCESS_ERROR)
+     - Bench run ``credits_alignment`` (ACCESS_ERROR); bench run ``workload`` writes settings in mid-frame
    * - 15
      - The top's IR-drop check had no power figure for the partitions
      - medium

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Girder-MDX landing checks
 #
-# Steps run in four parallel lanes: the bench at each level, the partition's
+# Steps run in four parallel lanes: the bench at each level (with mutants at the top), the partition's
 # flow to global placement with its checks, and the top's flow to placement
 # with its checks. CI_CORES is the machine's share for the whole run.
 set -uo pipefail
@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 cores=${CI_CORES:-$(nproc)}
 work=${CI_WORK:-$root/build/flow_top/ci}
-flow_cores=$(( cores >= 12 ? (cores - 4) / 2 : (cores >= 4 ? cores / 2 : 1) ))
+flow_cores=$(( cores >= 12 ? (cores - 2) / 3 : (cores >= 4 ? cores / 2 : 1) ))
 bench_cores=$(( cores >= 12 ? 2 : 1 ))
 rm -rf "$work"
 mkdir -p "$work/steps"
@@ -63,11 +63,18 @@ no_match() {
   echo "no $what in $*"
 }
 
-# Bench on the RTL
+# Bench on the RTL, and at the top its mutants, which draw over every module
+# of both levels
 signoff_bench() {
   local level=$1
   signoff run "signoff/$level.toml" -j "$bench_cores" --only lock,design,bench \
     --out "$work/signoff_${level}_bench"
+}
+
+signoff_mutants() {
+  local level=$1
+  signoff run "signoff/$level.toml" -j "$flow_cores" --only lock,design,bench,mutants \
+    --out "$work/signoff_${level}_mutants"
 }
 
 # Partition: flow through global placement to a legal placement, then its
@@ -144,7 +151,7 @@ export -f step skipped no_match flow_constraints flow_macros flow_supply
 export work root
 
 # Start the four lanes
-step top_bench signoff_bench mdx_top &
+step top_mutants signoff_mutants mdx_top &
 step part_bench signoff_bench mdx_part &
 part_lane &
 top_lane &

@@ -1,0 +1,74 @@
+Girder-MDX runs
+===============
+
+Each row is one flow run that decided something. WNS, TNS and hold are at
+the slow corner (SS) at 943 ps, with 5% OCV and 28 ps setup uncertainty;
+hold is with ideal clocks before the clock tree. Overflow and DRC are
+empty until a run reaches global and detailed routing. The records beside
+this file give the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - part-1
+     - mdx_part
+     - detailed placement
+     - -202.9
+     - -64.3
+     - -12.0
+     -
+     -
+     - 12,285
+     - mdx_part-first-placement
+   * - part-2
+     - mdx_part
+     - detailed placement
+     - +6.9
+     - 0
+     - -11.8
+     -
+     -
+     - 10,931
+     - mdx_part-first-placement
+   * - top-1
+     - mdx_top (stand-in partition views)
+     - detailed placement
+     - +62.6
+     - 0
+     - +26.6
+     -
+     -
+     - see record
+     - mdx_top-first-placement
+
+Cell counts at the first synthesis
+----------------------------------
+
+The slot count of the canceller was chosen from these counts (Yosys with the
+flow's settings, macros as black boxes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CANCEL_SLOTS``
+     - Partition cells
+     - Source
+   * - 1
+     - 59,740 (first RTL), 53,133 (current RTL)
+     - partition flow synthesis, runs part-1 and part-2
+   * - 2
+     - 72,446
+     - ``scripts/quick_timing.sh mdx_part`` with the flow's synthesis settings
+
+Neither count comes near the planned 28,000. The value 1 is nearer and
+stays under the limit of 56,000 cells.
