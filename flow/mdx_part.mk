@@ -10,7 +10,7 @@ MDX_PART_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 MDX_PART_RESULTS = $(MDX_PART_WORK)/results/asap7/mdx_part/base
 
-.PHONY: mdx_part-synth mdx_part-floorplan mdx_part-place mdx_part-report mdx_part-check mdx_part-clean
+.PHONY: mdx_part-synth mdx_part-floorplan mdx_part-place mdx_part-report mdx_part-check mdx_part-views mdx_part-clean
 
 # Run the flow to a stage; every stage's database stays in the results folder
 mdx_part-synth:
@@ -37,6 +37,30 @@ mdx_part-report:
 mdx_part-check: mdx_part-place
 	openroad -exit -no_splash -threads 6 -python scripts/check_floorplan.py \
 	  --odb $(MDX_PART_RESULTS)/3_place.odb --config flow/mdx_part/config.mk
+
+# Write the views for the top from the placed database, one session a corner
+# With several corners loaded, every model gets the slow clock-to-output.
+MDX_PART_VIEWS = $(MDX_PART_WORK)/views
+MDX_PART_VIEWS_WORK = $(MDX_PART_WORK)/views_work
+mdx_part_print = $(MDX_PART_ORFS) -s print-$(1) | sed -n 's/^$(1): //p'
+mdx_part-views: mdx_part-place
+	mkdir -p $(MDX_PART_VIEWS) $(MDX_PART_VIEWS_WORK)
+	set -e; for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs="$$($(call mdx_part_print,SLOW_LIB_FILES))" ;; \
+	    typical) libs="$$($(call mdx_part_print,TC_NLDM_LIB_FILES)) $$($(call mdx_part_print,MACRO_LIBS))" ;; \
+	    fast) libs="$$($(call mdx_part_print,FAST_LIB_FILES))" ;; \
+	  esac; \
+	  test -n "$$(echo $$libs)" || { echo "views: no libraries for $$corner"; exit 1; }; \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
+	  VIEW_ODB=$(MDX_PART_RESULTS)/3_place.odb VIEW_SDC=$(CURDIR)/constraints/mdx_part.sdc \
+	  VIEW_DIR=$(MDX_PART_VIEWS) VIEW_WORK_DIR=$(MDX_PART_VIEWS_WORK) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_splash -threads 6 flow/mdx_part/write_views.tcl \
+	    > $(MDX_PART_VIEWS_WORK)/$$corner.log 2>&1 || { tail -n 20 $(MDX_PART_VIEWS_WORK)/$$corner.log; exit 1; }; \
+	  grep -E "^views:|^worst slack" $(MDX_PART_VIEWS_WORK)/$$corner.log; \
+	done
 
 mdx_part-clean:
 	$(MDX_PART_ORFS) clean_all

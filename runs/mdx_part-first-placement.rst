@@ -8,8 +8,9 @@ flow in ``flow/mdx_part`` and ``flow/common`` and the constraints in
 threads and ``CANCEL_SLOTS = 1``. The RTL changed between the runs, and the
 second and third runs also repair setup after the placement repair
 (``POST_RESIZE_TCL``). Run 3 is a clean rerun of ``make mdx_part-synth``,
-``mdx_part-floorplan`` and ``mdx_part-place`` on the RTL that makes the
-checker enables shared and Icarus-compatible, with the flow unchanged.
+``mdx_part-floorplan`` and ``mdx_part-place`` on the current RTL
+(Icarus-compatible forms, assertions enabled by one shared module after a
+full reset), with the flow unchanged.
 
 Floorplan
 ---------
@@ -21,8 +22,8 @@ a 1.08 um margin. The four tile buffer RAMs stand on the south edge in two
 mirrored pairs (MY and R0) around 8 um pin channels under soft blockages. The
 two FFT delay lines stand between the pairs in R0, with their pins toward the
 logic of their own FFT stages. The 161 signal pins are on M5 on the north edge
-at a pitch of 1.15 um, in the order in_, seq_, ph_, cfg_, clock, reset and
-test, out_, st_.
+at a pitch of 1.15 um, in the order ``in_``, ``seq_``, ``ph_``, ``cfg_``,
+clock, reset and test, ``out_``, ``st_``.
 
 Results
 -------
@@ -120,7 +121,9 @@ session a corner with the slow or fast libraries alone, which agree.
 Not checked
 -----------
 
-Timing is from placement estimates with an ideal clock. Hold (-11.8 ps at
-the fast corner, mostly into the FFT delay-line macros) is left for repair
-after the clock tree. Global routing, the clock tree and the power grid's
-drop were not run.
+Timing is from placement estimates with an ideal clock. Hold (-11.8 ps in
+run 2 and -11.7 ps in run 3 at the fast corner, into the write ports of the
+FFT delay-line macros) is left for repair after the clock tree. The views
+that the top reads (``make mdx_part-views``) are written from run 3's placed
+database, so they are estimates until the partition is routed. Global
+routing, the clock tree and the power grid's drop were not run.

@@ -21,7 +21,7 @@ export FAST_LIB_FILES += $(PART_VIEWS)/mdx_part_fast.lib
 # Sources and constraints
 # The top's files in design.json, less the partition's own modules: slang
 # takes mdx_part as a black box from its Liberty view.
-TOP_SHARED_RTL = ("rtl/mdx_clock_gate.sv", "rtl/mdx_sram_256x64.sv")
+TOP_SHARED_RTL = ("rtl/mdx_clock_gate.sv", "rtl/mdx_sram_256x64.sv", "rtl/mdx_check_enable.sv")
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; \
   top = json.load(open("$(PROJECT_ROOT)/design.json"))["files"]; \
   part = json.load(open("$(PROJECT_ROOT)/designs/mdx_part.json"))["files"]; \
