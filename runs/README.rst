@@ -40,15 +40,35 @@ this file give the tool's lines, the diagnosis and the fix.
      -
      - 10,931
      - mdx_part-first-placement
+   * - part-3
+     - mdx_part
+     - detailed placement
+     - -11.4 (scan_en free), -0.3 (func)
+     - -0.52
+     - -11.7 (fast)
+     -
+     -
+     - 10,908
+     - mdx_part-first-placement
    * - top-1
      - mdx_top (stand-in partition views)
      - detailed placement
-     - +62.6
+     - +62.6 (func)
      - 0
-     - +26.6
+     - -9.1 (fast)
      -
      -
-     - see record
+     - 2,635 (top cells)
+     - mdx_top-first-placement
+   * - top-2
+     - mdx_top (views of placed part-3, estimates)
+     - detailed placement
+     - +78.5 (func)
+     - 0
+     - -10.6 (fast)
+     -
+     -
+     - 2,599 (top cells)
      - mdx_top-first-placement
 
 Cell counts at the first synthesis

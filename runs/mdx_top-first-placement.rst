@@ -117,8 +117,8 @@ The configuration drops every file of the partition from the top's file
 list except a few shared ones, and the current RTL instantiates the shared
 ``mdx_check_enable`` in the sequencer, so synthesis stopped with "unknown
 module 'mdx_check_enable'". For top-2 the file list was given to make as
-``VERILOG_FILES`` with ``rtl/mdx_check_enable.sv`` added. The configuration
-still needs that file in its shared list.
+``VERILOG_FILES`` with ``rtl/mdx_check_enable.sv`` added. The file has
+since joined the configuration's shared list.
 
 The picture of the placed top shows the eight partitions in two rows with
 the top's cells along the spine. The scatter stations stand in the west

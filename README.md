@@ -10,7 +10,7 @@ partition, `mdx_part`, on a central spine, with the sequencer, phasor
 generator, code table, register port and the input, broadcast and output
 stations.
 
-![Placed partition mdx_part: FFT blue, target store orange, canceller green, tile buffer red, rotator purple, RAMs dark grey, other logic light grey](runs/mdx_part-placed.png)
+![Placed top (above) and one placed partition (below, same scale): partitions and RAMs dark grey, FFT blue, target store orange, output gather green, input scatter red, broadcast purple, canceller brown, tile buffer pink, rotator cyan, other logic light grey](runs/layout-placed.png)
 
 The design is **not signed off**. This revision holds the full-size RTL,
 its specification, model and testbench, the constraints, and both levels'
@@ -21,21 +21,23 @@ run are the next work.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, placed partition, SS with scan, OCV and uncertainty | WNS >= -47 ps at 943 ps | +6.9 ps | runs/mdx_part-first-placement.rst, run 2 |
-| Main clock, placed top, SS | WNS >= -47 ps at 943 ps | see runs/README.rst | runs/mdx_top-first-placement.rst |
-| Cycles per column (FIGURE column_cycles) | 6,400 | 4,609 | bench run `workload`, `signoff run --only bench` |
-| Input transport, west edge to partition register | 5 stages | 5 stages; tile latency 3,247 cycles on every tile | bench, every run |
-| Partition cells (synthesised) | 56,000 | 53,133 | runs/mdx_part-first-placement.rst, run 2 |
-| Top cells (own logic) | 28,000 | about 8,100 (Yosys, partitions as black boxes) | top synthesis |
-| SLVT share | 28% | 11.3% (partition) | runs/mdx_part-first-placement.rst, run 2 |
-| Partition utilisation | 53% start | 52.5% | runs/mdx_part-first-placement.rst, run 2 |
-| Channels between partitions | 10 um | 10 um by construction | flow/mdx_top |
+| Main clock, placed partition, SS, scan, OCV, uncertainty | WNS >= -47 ps at 943 ps | -0.3 ps in func (-11.4 ps with scan_en free) | part-3, runs/mdx_part-first-placement.rst |
+| Main clock, placed top, SS | WNS >= -47 ps at 943 ps | +78.5 ps in func (estimate: partition views from a placed partition) | top-2, runs/mdx_top-first-placement.rst |
+| Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
+| Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages; tile latency 3,247 cycles on every tile of every run | bench, RTL only |
+| Partition cells (synthesised) | 56,000 | 52,832 | part-3 |
+| Top cells (own logic, placed) | 28,000 | 23,455 with stations' buffers | top-2 |
+| SLVT share | 28% | 13.0% (partition) | part-3 |
+| Partition utilisation | 53% start | 53% | part-3 |
+| Channels between partitions | 10 um | 9.97 um | top-2 |
+| Mutants | 85% and 70% | 26 of 30, 15 of 20 | runs/bench-and-mutants.rst |
 | Bus segment setup slack | 94.3 ps | not measured yet | |
 | Static IR drop | 1% partition, 2% top | not measured yet | |
 | Full sign-off | SIGNOFF PASS | not run yet | |
 
-Figures from a stand-in partition view are estimates and are marked so in
-runs/.
+The top's figures rest on partition views written from a placed, not routed,
+partition, and the RAMs have typical-only timing views, so they are
+estimates. The sizes are derived in the specification, section Floorplan.
 
 ## Layout of the repository
 
