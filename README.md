@@ -26,7 +26,7 @@ run are the next work.
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages; tile latency 3,247 cycles on every tile of every run | bench, RTL only |
 | Partition cells (synthesised) | 56,000 | 52,832 | part-3 |
-| Top cells (own logic, placed) | 28,000 | 23,455 with stations' buffers | top-2 |
+| Top cells (own logic, synthesised) | 28,000 | 12,534 (23,455 placed, with repair buffers and taps) | top-2 |
 | SLVT share | 28% | 13.0% (partition) | part-3 |
 | Partition utilisation | 53% start | 53% | part-3 |
 | Channels between partitions | 10 um | 9.97 um | top-2 |
