@@ -443,7 +443,8 @@ planned 28,000. ``CANCEL_SLOTS`` is set to 1, which is the nearer of the two
 and stays under the limit of 56,000 cells. The FFT's four adders per
 butterfly and its two general twiddle multipliers, and the canceller's and
 rotator's multipliers, are what make the partition larger than planned.
-The top's own logic is about 8,100 cells (Yosys, partitions as black boxes).
+The top's own logic is 12,534 cells after the flow's synthesis, with the
+partitions as black boxes.
 
 Floorplan
 ---------
@@ -475,9 +476,10 @@ power mesh.
    * - Partition outline
      - 205.74 x 103.95 um
    * - Die width
-     - 30 + 4 x 205.74 + 3 x 10 + 15 = 897.96 um
+     - 30 + 4 x 205.74 + 3 x 10 + 15, about 898 um (897.94 um on the track grid)
    * - Die height
-     - 2 x 103.95 + 10 = 217.90 um
+     - 2 x 103.95 + 10, with a 1.08 um core margin at the north and south
+       edges, 220.05 um
 
 Clock tree
 ~~~~~~~~~~
