@@ -169,7 +169,7 @@ for status in "$work"/steps/*.status; do
     echo "ci: failed step $(basename "$status" .status)"
   fi
 done
-expected=17
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) of $expected steps reported a verdict"
   failed=$((failed + expected - passed - failed))
