@@ -809,6 +809,37 @@ module mdx_tb;
     end
     $display("[%0t] reads: %0d before reset, %0d reset value; writes: %0d kept, %0d undone", $realtime,
              outcomes[0][0], outcomes[0][1], outcomes[1][0], outcomes[1][1]);
+
+    // Start an access while the main domain is already in reset: it must be
+    // performed after the reset ends, so a read returns the reset value and
+    // a write is kept
+    for (int direction = 0; direction < 2; direction++) begin
+      automatic logic [31:0] written = 32'h3000_0000 + direction;
+      logic [31:0] after;
+      write(THRESHOLD, 32'h1000_0000);
+      @(posedge clk);
+      #(DRIVE) rst_n = 1'b0;
+      begin_reset();
+      repeat (4) @(posedge clk);
+      @(posedge reg_clk);
+      u_regs.start(direction == 1, THRESHOLD, written);
+      fork
+        u_regs.finish(value, completed);
+        begin
+          repeat (12) @(posedge clk);
+          #(DRIVE) rst_n = 1'b1;
+        end
+      join
+      if (!completed) fail($sformatf("%s started in reset did not complete", direction ? "write" : "read"));
+      if (direction == 0) begin
+        if (value !== 32'hFFFF_FFFF) fail($sformatf("read started in reset returned 0x%08h", value));
+      end else begin
+        read(THRESHOLD, after);
+        if (after !== written) fail($sformatf("write started in reset left 0x%08h", after));
+      end
+    end
+    $display("[%0t] accesses started in reset were performed after it", $realtime);
+    main_reset(16);
     check_reset_values();
   endtask
 
