@@ -85,3 +85,18 @@ Open, each with its figure in signoff/pending where the sign-off tool judges
 it: clock trees, routing, GDS, abstracts, the full sign-off run in both modes
 at both corners, flat timing across the levels, the bus plan, power and IR
 drop, the scan shift simulation, coverage and mutants.
+
+## Known weaknesses
+
+- The bench's eight runs take 31 to 36 s in sign-off against its 40 s bar,
+  with little margin on a loaded machine.
+- No bench run raises `test_mode`, so the blocking of the RAM enables in scan
+  test is not simulated yet (two surviving mutants, runs/bench-and-mutants.rst).
+- The top's scan chain 4 has a hop of about 450 um. It is timed only in the
+  shift mode at 10 ns, and the chain order is to be improved.
+- Before the clock tree, hold misses by up to 11.7 ps at the fast corner into
+  the FFT delay-line RAMs and by 10.6 ps into the code-table RAM.
+- The partition views have their clock-tree arcs set to 0, because the
+  partition has no clock tree yet. The top's clock tree must not be built on
+  them.
+
