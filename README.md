@@ -35,6 +35,11 @@ run are the next work.
 | Static IR drop | 1% partition, 2% top | not measured yet | |
 | Full sign-off | SIGNOFF PASS | not run yet | |
 
+The placement runs part-3 and top-2 were made on the RTL of commit 7afebc7,
+which is also the RTL of this revision. The mutant figures come from the
+sign-off run on commit b75d9d0, and CI passed in a fresh clone of commit
+93faa1c (15 steps, 17 minutes on 15 cores).
+
 The top's figures rest on partition views written from a placed, not routed,
 partition, and the RAMs have typical-only timing views, so they are
 estimates. The sizes are derived in the specification, section Floorplan.
