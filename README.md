@@ -24,7 +24,7 @@ run are the next work.
 | Main clock, placed partition, SS, scan, OCV, uncertainty | WNS >= -47 ps at 943 ps | -0.3 ps in func (-11.4 ps with scan_en free) | part-3, runs/mdx_part-first-placement.rst |
 | Main clock, placed top, SS | WNS >= -47 ps at 943 ps | +78.5 ps in func (estimate: partition views from a placed partition) | top-2, runs/mdx_top-first-placement.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
-| Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages; tile latency 3,247 cycles on every tile of every run | bench, RTL only |
+| Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); tile latency 3,247 cycles on every tile of every top-level bench run | RTL only; the netlist run comes with the final netlist |
 | Partition cells (synthesised) | 56,000 | 52,832 | part-3 |
 | Top cells (own logic, synthesised) | 28,000 | 12,534 (23,455 placed, with repair buffers and taps) | top-2 |
 | SLVT share | 28% | 13.0% (partition) | part-3 |
