@@ -556,3 +556,52 @@ The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode``
 are 1, in func both are 0. ``test_mode`` bypasses the reset synchronisers and
 blocks every macro's chip enable. Clock gates are ICGx1 cells behind the
 ``mdx_clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Verification
+------------
+
+The reference model (``model/mdx_model.py``) computes every output beat and
+the saturation flags from the input, the code table and the settings, with
+the arithmetic of this specification. ``model/gen_cases.py`` writes the test
+cases into ``tests/cases``. The self-checking testbench of ``mdx_top``
+compares every output beat with the model's, checks the port rules at every
+edge, and has these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - Two tiles back to back at 512 credits; the cycles per column
+       (``FIGURE column_cycles``); settings written in mid-frame take effect
+       at the next frame
+   * - ``credits_alignment``
+     - A tile at 128 credits, credits returned one cycle late before every
+       pass-2 sweep, frame alignment and ``ALIGN_ERROR``, ``ACCESS_ERROR``,
+       ``ID`` and an unused address
+   * - ``reader_pause``
+     - The reader pausing mid-tile and across the start of the second tile
+   * - ``resets``
+     - Both resets from a random start state at their minimum lengths, rst_n
+       during output with a reader that is not reset, reg_rst_n during
+       accesses while data flows, the code table kept through resets
+   * - ``reg_reset_sweep``
+     - rst_n asserted at every clk offset of a register read and write, and
+       accesses started while the main domain is in reset
+   * - ``target``
+     - One target at bin 10 cancelled with no ghost at bin 118
+   * - ``thresholds``
+     - ``THRESHOLD`` at 0 (at low level, so every bit of the restored picks
+       reaches the output) and at its maximum
+   * - ``saturation``
+     - Canceller and output saturation and the ``SATURATION`` register
+
+Every run also checks that the first output beat of each tile comes exactly
+``TILE_LATENCY`` cycles after its last input beat. Assertions in the RTL
+check that no tile RAM sees a read and a write in one cycle, that sweeps are
+at least 128 cycles apart and keep the read phase, that write-backs end by
+``SWEEP_WRITE_DONE``, that ``in_ready`` is 0 while the input logic is in
+reset, and that the credit count never exceeds its limit. Unit benches check
+the FFT and the partition against the model on their own, and a four-state
+simulation in Icarus checks that no control output is unknown after reset.
