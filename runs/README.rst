@@ -50,6 +50,16 @@ this file give the tool's lines, the diagnosis and the fix.
      -
      - 10,908
      - mdx_part-first-placement
+   * - part-probe
+     - mdx_part (stock tree, no post-tree constraints)
+     - clock tree
+     - -424.5
+     - -1,035
+     - -531.8 (port path)
+     -
+     -
+     -
+     - mdx_part-stock-cts
    * - top-1
      - mdx_top (stand-in partition views)
      - detailed placement
