@@ -56,7 +56,7 @@ this file give the tool's lines, the diagnosis and the fix.
      - -424.5
      - -1,035
      - -531.8 (port path)
-     -
+     - 0
      -
      -
      - mdx_part-stock-cts

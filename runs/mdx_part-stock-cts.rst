@@ -46,5 +46,12 @@ What follows for the designed tree
      - Clock wire RC on M5, a larger buffer for the trunk, and the RAMs'
        clock pins taken off the register tree and hung on it after
 
-Global routing of this probe had not finished when it was stopped, so no
-overflow figure was taken. Nothing of this probe is used by another run.
+Global routing of the probe's tree gave no overflow (26% of the M2 to M5
+resources used, 401,002 um of wire)::
+
+   M2              463637        176525           38.07%             0 /  0 /  0
+   M3              625918        222000           35.47%             0 /  0 /  0
+   Total          2032480        527220           25.94%             0 /  0 /  0
+
+The repair after global routing was stopped, since it worked on the same
+port paths. Nothing of this probe is used by another run.
