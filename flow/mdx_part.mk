@@ -4,13 +4,15 @@ mdx_part_saved_goal := $(.DEFAULT_GOAL)
 include flow/common/dont_use.mk
 
 MDX_PART_WORK = $(CURDIR)/build/flow_part
+# Runs repeat exactly only at one thread count
+MDX_PART_THREADS ?= 8
 MDX_PART_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/mdx_part/config.mk \
-  WORK_HOME=$(MDX_PART_WORK) NUM_CORES=6 \
+  WORK_HOME=$(MDX_PART_WORK) NUM_CORES=$(MDX_PART_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 MDX_PART_RESULTS = $(MDX_PART_WORK)/results/asap7/mdx_part/base
 
-.PHONY: mdx_part-synth mdx_part-floorplan mdx_part-place mdx_part-report mdx_part-check mdx_part-views mdx_part-clean
+.PHONY: mdx_part-synth mdx_part-floorplan mdx_part-place mdx_part-cts mdx_part-grt mdx_part-route mdx_part-finish mdx_part-report mdx_part-check mdx_part-views mdx_part-clean
 
 # Run the flow to a stage; every stage's database stays in the results folder
 mdx_part-synth:
@@ -21,6 +23,19 @@ mdx_part-floorplan:
 
 mdx_part-place:
 	$(MDX_PART_ORFS) place
+
+mdx_part-cts:
+	$(MDX_PART_ORFS) cts
+
+mdx_part-grt:
+	$(MDX_PART_ORFS) grt
+
+mdx_part-route:
+	$(MDX_PART_ORFS) route
+
+# Fill, final report and GDS
+mdx_part-finish:
+	$(MDX_PART_ORFS) finish
 
 # Report timing of a stage's database at both corners (STAGE=3_place)
 STAGE ?= 3_place
@@ -38,13 +53,17 @@ mdx_part-check: mdx_part-place
 	openroad -exit -no_splash -threads 6 -python scripts/check_floorplan.py \
 	  --odb $(MDX_PART_RESULTS)/3_place.odb --config flow/mdx_part/config.mk
 
-# Write the views for the top from the placed database, one session a corner
+# Write the views for the top, one session a corner
 # With several corners loaded, every model gets the slow clock-to-output.
-MDX_PART_VIEWS = $(MDX_PART_WORK)/views
-MDX_PART_VIEWS_WORK = $(MDX_PART_WORK)/views_work
+# VIEW_STAGE=4_cts gives early views from the built tree with estimated wires;
+# the final views come from the routed database and its extracted SPEF.
+VIEW_STAGE ?= 6_final
+MDX_PART_VIEWS ?= $(MDX_PART_WORK)/views
+MDX_PART_VIEWS_WORK = $(MDX_PART_VIEWS)_work
 mdx_part_print = $(MDX_PART_ORFS) -s print-$(1) | sed -n 's/^$(1): //p'
-mdx_part-views: mdx_part-place
+mdx_part-views:
 	mkdir -p $(MDX_PART_VIEWS) $(MDX_PART_VIEWS_WORK)
+	test -f $(MDX_PART_RESULTS)/$(VIEW_STAGE).odb
 	set -e; for corner in slow typical fast; do \
 	  case $$corner in \
 	    slow) libs="$$($(call mdx_part_print,SLOW_LIB_FILES))" ;; \
@@ -54,13 +73,16 @@ mdx_part-views: mdx_part-place
 	  test -n "$$(echo $$libs)" || { echo "views: no libraries for $$corner"; exit 1; }; \
 	  echo "views: $$corner"; \
 	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
-	  VIEW_ODB=$(MDX_PART_RESULTS)/3_place.odb VIEW_SDC=$(CURDIR)/constraints/mdx_part.sdc \
+	  VIEW_ODB=$(MDX_PART_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(CURDIR)/constraints/mdx_part.sdc \
+	  VIEW_TREE=$$(case $(VIEW_STAGE) in 3_*) echo 0 ;; *) echo 1 ;; esac) \
+	  VIEW_SPEF=$$(test $(VIEW_STAGE) = 6_final && echo $(MDX_PART_RESULTS)/6_final.spef) \
 	  VIEW_DIR=$(MDX_PART_VIEWS) VIEW_WORK_DIR=$(MDX_PART_VIEWS_WORK) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -exit -no_splash -threads 6 flow/mdx_part/write_views.tcl \
+	  openroad -exit -no_splash -threads 4 flow/mdx_part/write_views.tcl \
 	    > $(MDX_PART_VIEWS_WORK)/$$corner.log 2>&1 || { tail -n 20 $(MDX_PART_VIEWS_WORK)/$$corner.log; exit 1; }; \
 	  grep -E "^views:|^worst slack" $(MDX_PART_VIEWS_WORK)/$$corner.log; \
 	done
+	if [ $(VIEW_STAGE) = 6_final ]; then cp $(MDX_PART_RESULTS)/6_final.gds $(MDX_PART_VIEWS)/mdx_part.gds; fi
 
 mdx_part-clean:
 	$(MDX_PART_ORFS) clean_all

@@ -3,6 +3,7 @@
 mdx_top_saved_goal := $(.DEFAULT_GOAL)
 include flow/common/dont_use.mk
 
+# Runs repeat exactly only at one thread count
 MDX_TOP_CORES ?= 4
 MDX_TOP_WORK ?= $(CURDIR)/build/flow_top
 MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
@@ -11,7 +12,7 @@ MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 MDX_TOP_RESULTS = $(MDX_TOP_WORK)/results/asap7/mdx_top/base
 
-.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-place mdx_top-check mdx_top-early mdx_top-clean ci
+.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-place mdx_top-cts mdx_top-grt mdx_top-route mdx_top-finish mdx_top-check mdx_top-early mdx_top-clean ci
 
 # Write the stand-in partition views, used until the partition flow has its abstract
 mdx_top-standin:
@@ -26,6 +27,19 @@ mdx_top-floorplan: mdx_top-standin
 
 mdx_top-place: mdx_top-standin
 	$(MDX_TOP_ORFS) place
+
+mdx_top-cts:
+	$(MDX_TOP_ORFS) cts
+
+mdx_top-grt:
+	$(MDX_TOP_ORFS) grt
+
+mdx_top-route:
+	$(MDX_TOP_ORFS) route
+
+# Fill, final report and GDS
+mdx_top-finish:
+	$(MDX_TOP_ORFS) finish
 
 # Hold the placed top to its floorplan
 mdx_top-check:

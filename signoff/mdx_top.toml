@@ -1,4 +1,4 @@
-include = "signoff/mdx_top.limits.toml"
+include = ["signoff/mdx_top.limits.toml", "signoff/mdx_top.bumps.toml"]
 design = "design.json"
 patience = 3
 

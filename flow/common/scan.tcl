@@ -125,6 +125,22 @@ proc scan_order_strip { flops } {
     return {}
   }
   set xs [lsort -real [lmap flop $flops { lindex $flop 1 }]]
+  set ys [lsort -real [lmap flop $flops { lindex $flop 2 }]]
+  set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+  set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+
+  # Run a long strip out along its north half and back along its south half,
+  # so that a chain with both ports at one end does not cross the strip twice
+  if { $width > 2 * $height } {
+    set turned [lmap flop $flops { lreplace $flop 1 2 [expr { -[lindex $flop 2] }] [expr { -[lindex $flop 1] }] }]
+    return [lmap flop [scan_order_rows $turned] { lreplace $flop 1 2 [expr { -[lindex $flop 2] }] [expr { -[lindex $flop 1] }] }]
+  }
+  return [scan_order_rows $flops]
+}
+
+# Serpentine through rows: the west half top down, then the east half bottom up
+proc scan_order_rows { flops } {
+  set xs [lsort -real [lmap flop $flops { lindex $flop 1 }]]
   set middle [lindex $xs [expr { [llength $xs] / 2 }]]
   set west {}
   set east {}
@@ -140,7 +156,7 @@ proc scan_order_strip { flops } {
   foreach half [list $west $east] direction {down up} {
     set rows [dict create]
     foreach flop $half {
-      dict lappend rows [expr { int([lindex $flop 2] / $band) }] $flop
+      dict lappend rows [expr { int(floor([lindex $flop 2] / double($band))) }] $flop
     }
     set keys [lsort -integer [dict keys $rows]]
     if { $direction == "down" } {

@@ -49,3 +49,17 @@ export POST_RESIZE_TCL = $(PART_DIR)/post_resize.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# LVT buffers up to BUFx12f with the wire RC of M5 (flow/common/clock_tree.tcl);
+# the RAMs' clock pins are hung on the register tree after it is built, and
+# the constraints are read again before repair.
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# Routing
+export SKIP_REPORT_METRICS ?= 0

@@ -28,15 +28,35 @@ set sdc_out [open $sdc_copy w]
 puts -nonewline $sdc_out $sdc_text
 close $sdc_out
 puts "views: $dropped set_driving_cell line(s) left out of $sdc_copy"
-read_sdc $sdc_copy
 
-# Estimate wires from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Take the routed parasitics, or estimate wires from the placement
+set tree_built [expr { [info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE) == 1 }]
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
+  read_spef $::env(VIEW_SPEF)
+  puts "views: parasitics from $::env(VIEW_SPEF)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if { $tree_built } {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+  puts "views: parasitics estimated from the placement"
+}
+# Propagate the clock through the built tree
+# With clock_tree_built set, the port budgets count from the registers' mean
+# arrival, as in the flow after the tree.
+if { $tree_built } {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_copy
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+  puts "views: clock propagated through the tree"
+}
 
 # Write the timing model
-# The clocks stay ideal and their source latency is zeroed, because the
-# model would otherwise carry it into every arc.
+# The source latency is zeroed, because the model would otherwise carry it
+# into every arc.
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -59,18 +79,24 @@ if { $supplies != 2 } {
   error "views: found $supplies of the two supply pins in $lib_file"
 }
 
-# Zero the clock tree arcs
-# Before the tree is built they hold the bare clock net's wire delay (several
-# ns), which the top adds to every arc at clk even with ideal clocks. Zero
-# keeps the model ideal like its data arcs until views come from the tree.
+# Zero the clock tree arcs before the tree is built
+# Without a tree they hold the bare clock net's wire delay (several ns),
+# which the top adds to every arc at clk even with ideal clocks. With the
+# tree they carry its insertion delay, which the top's tree allows for.
 set tree_arcs 0
 set tree_pattern {(timing_type : BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([-0-9.]+)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([-0-9.]+)}
 foreach bound {min max} {
   set pattern [string map [list BOUND $bound] $tree_pattern]
-  if { [regexp $pattern $lib_text -> head rise middle fall] } {
-    puts "views: ${bound}_clock_tree_path $rise / $fall ps set to 0"
+  if { ![regexp $pattern $lib_text -> head rise middle fall] } {
+    continue
   }
-  incr tree_arcs [regsub $pattern $lib_text {\10.00000\30.00000} lib_text]
+  incr tree_arcs
+  if { $tree_built } {
+    puts "views: ${bound}_clock_tree_path $rise / $fall ps"
+  } else {
+    puts "views: ${bound}_clock_tree_path $rise / $fall ps set to 0"
+    regsub $pattern $lib_text {\10.00000\30.00000} lib_text
+  }
 }
 if { $tree_arcs != 2 } {
   error "views: found $tree_arcs of the two clock tree arcs in $lib_file"
@@ -79,6 +105,16 @@ set lib_out [open $lib_file w]
 puts -nonewline $lib_out $lib_text
 close $lib_out
 puts "views: wrote $lib_file"
+
+# Record the registers' mean clock arrival, which the top's trunk meets
+if { $tree_built } {
+  set arrival [mean_clock_arrival clk]
+  set arrival_file [file join $view_dir mdx_part_$corner.arrival]
+  set arrival_out [open $arrival_file w]
+  puts $arrival_out [format %.1f $arrival]
+  close $arrival_out
+  puts "views: mean register arrival [format %.1f $arrival] ps"
+}
 
 # Write the abstract once, from the slow session
 if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) == 1 } {

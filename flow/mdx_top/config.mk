@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS += $(PART_LEF)
 export ADDITIONAL_LIBS += $(PART_VIEWS)/mdx_part_typical.lib
 export SLOW_LIB_FILES += $(PART_VIEWS)/mdx_part_slow.lib
 export FAST_LIB_FILES += $(PART_VIEWS)/mdx_part_fast.lib
+export ADDITIONAL_GDS = $(wildcard $(PART_VIEWS)/mdx_part.gds)
 
 # Sources and constraints
 # The top's files in design.json, less the partition's own modules: slang
@@ -83,3 +84,18 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_stations.tcl
+
+# Clock tree
+# An own trunk from the spine centre (flow/mdx_top/clock_trunk.tcl); the
+# tree builder works only below its register nets. The delay chain's first
+# length is a guess that the hook after the tree corrects.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK_DELAY_STAGES = 8
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl

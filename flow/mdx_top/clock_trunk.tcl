@@ -1,0 +1,263 @@
+# Top clock trunk
+#
+# clk comes in at the north edge over the centre channel and drives a root
+# at the centre of the spine. The trunk runs west and east along the spine,
+# through a repeater and a branch buffer on each side, to one tap at the
+# middle of each pair. A tap drives its two partitions' clk pins through one
+# buffer, and the top's own registers nearest to it through a delay chain
+# and the tree that clock_tree_synthesis builds below the chain.
+#
+# The partitions' registers sit a whole partition tree below their clk pins,
+# so the chain holds the top's registers back by about that much. After the
+# tree is built the chain is lengthened or shortened until the top's
+# registers at each tap meet the partitions' mean register arrival there.
+
+namespace eval trunk {
+  variable chains
+  variable buffer BUFx12f_ASAP7_75t_L
+  variable delay_buffer BUFx4_ASAP7_75t_L
+}
+
+proc trunk::dbu { value } {
+  return [expr { round($value * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
+proc trunk::um { value } {
+  return [expr { $value / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
+proc trunk::add_buffer { name master x y input_net } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $net
+}
+
+proc trunk::pair_centre { pair } {
+  set width [um [[[ord::get_db] findMaster mdx_part] getWidth]]
+  return [expr { $::env(TOP_WEST_ZONE) + $pair * $::env(TOP_PAIR_PITCH) + $width / 2.0 }]
+}
+
+# Build the trunk and move every sink of clk to its tap
+proc trunk::build { chain_length } {
+  variable chains
+  variable buffer
+  variable delay_buffer
+  set block [ord::get_db_block]
+  set clock_net [$block findNet clk]
+  set part_master [[ord::get_db] findMaster mdx_part]
+  set part_height [um [$part_master getHeight]]
+  set spine_y [expr { $::env(TOP_EDGE_MARGIN) + $part_height + $::env(TOP_SPINE) / 2.0 - 0.5 }]
+  set pitch $::env(TOP_PAIR_PITCH)
+
+  # Take the sinks off clk before the trunk joins it
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+
+  # Root at the spine centre, under the clock pin
+  set root_x [expr { ([pair_centre 1] + [pair_centre 2]) / 2.0 }]
+  set root_net [add_buffer clk_root $buffer $root_x $spine_y $clock_net]
+
+  # Repeater and branch buffer on each side, a tap at each pair
+  set taps {}
+  foreach side {west east} sign {-1 1} first {0 2} {
+    set repeater_x [expr { $root_x + $sign * $pitch / 2.0 }]
+    set branch_x [expr { $root_x + $sign * $pitch }]
+    set repeater_net [add_buffer clk_trunk_${side}_repeater $buffer $repeater_x $spine_y $root_net]
+    set branch_net [add_buffer clk_trunk_${side} $buffer $branch_x $spine_y $repeater_net]
+    foreach pair [list $first [expr { $first + 1 }]] {
+      dict set taps $pair [add_buffer clk_tap_$pair $buffer [pair_centre $pair] $spine_y $branch_net]
+    }
+  }
+
+  # Partition clk pins through one buffer a pair, at the pins
+  set parts {}
+  foreach inst [$block getInsts] {
+    if { [$inst getMaster] == $part_master } {
+      regexp {u_part([0-9]+)$} [$inst getName] -> index
+      dict set parts $index $inst
+    }
+  }
+  for { set pair 0 } { $pair < 4 } { incr pair } {
+    set south [[dict get $parts [expr { 2 * $pair }]] findITerm clk]
+    set north [[dict get $parts [expr { 2 * $pair + 1 }]] findITerm clk]
+    set box [$south getBBox]
+    set pin_x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set net [add_buffer clk_part_$pair $buffer $pin_x [expr { $spine_y + 1.0 }] [dict get $taps $pair]]
+    $south connect $net
+    $north connect $net
+  }
+
+  # Delay chain from each tap to the top's registers near it
+  set chains {}
+  for { set pair 0 } { $pair < 4 } { incr pair } {
+    set net [dict get $taps $pair]
+    set x [pair_centre $pair]
+    set cells {}
+    for { set stage 0 } { $stage < $chain_length } { incr stage } {
+      set net [add_buffer clk_delay_${pair}_$stage $delay_buffer [expr { $x + 1.0 + $stage * 0.5 }] \
+        [expr { $spine_y - 1.0 }] $net]
+      lappend cells clk_delay_${pair}_$stage
+    }
+    set regs [add_buffer clk_regs_$pair $buffer [expr { $x - 1.0 }] [expr { $spine_y - 1.0 }] $net]
+    dict set chains $pair [list [dict get $taps $pair] $cells $regs]
+  }
+
+  # Hang every register and gate on the register net of the nearest tap
+  # The code table goes back on clk, to be hung on the tree after it is built.
+  set moved 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if { [$inst getMaster] == $part_master } {
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } {
+      $iterm connect $clock_net
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest 0
+    for { set pair 1 } { $pair < 4 } { incr pair } {
+      if { abs([um $x] - [pair_centre $pair]) < abs([um $x] - [pair_centre $nearest]) } {
+        set nearest $pair
+      }
+    }
+    $iterm connect [lindex [dict get $chains $nearest] 2]
+    incr moved
+  }
+  utl::info FLW 960 "trunk: root, 4 branch buffers, 4 taps, $chain_length delay stages a tap,\
+    $moved sinks moved to the taps"
+}
+
+# Nets that the tree builder must buffer: the register nets, every gated
+# clock below them, and reg_clk
+proc trunk::tree_nets { } {
+  variable chains
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {pair chain} $chains {
+    lappend nets [[lindex $chain 2] getName]
+  }
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set net [[$inst findITerm GCLK] getNet]
+      if { $net != "NULL" } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  lappend nets [[[$block findBTerm reg_clk] getNet] getName]
+  return $nets
+}
+
+# Arrival (ps) of the rising clock at a pin, at the slow corner
+proc trunk::arrival { pin } {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set values {}
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    dict for {corner seconds} $corners {
+      if { $corner == "slow" || [llength [dict keys $corners]] == 1 } {
+        lappend values $seconds
+      }
+    }
+  }
+  if { [llength $values] == 0 } {
+    utl::error FLW 962 "trunk: no clock arrival at $pin"
+  }
+  return [expr { [tcl::mathfunc::max {*}$values] * 1e12 }]
+}
+
+# Mean arrival (ps) at register clock pins
+proc trunk::mean_arrival { pins } {
+  if { [llength $pins] == 0 } {
+    utl::error FLW 963 "trunk: no registers below a tap"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [arrival $pin] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc trunk::register_pins { net } {
+  set pins {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(DFF|SDF)} $master] } {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif { [regexp {^(BUF|INV|ICG)} $master] } {
+        set out [expr { [string match ICG* $master] ? "GCLK" : "Y" }]
+        set next [[$inst findITerm $out] getNet]
+        if { $next != "NULL" } {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Lengthen or shorten each chain so that the top's registers at a tap meet
+# the partitions' mean register arrival
+proc trunk::balance { part_latency } {
+  variable chains
+  variable delay_buffer
+  set block [ord::get_db_block]
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {pair chain} $chains {
+    lassign $chain tap cells regs
+    set part_pin u_part[expr { 2 * $pair }]/clk
+    set target [expr { [arrival $part_pin] + $part_latency }]
+    set actual [mean_arrival [register_pins $regs]]
+    set stage [lindex $cells 0]
+    set stage_delay [expr { [arrival $stage/Y] - [arrival $stage/A] }]
+    set change [expr { round(($target - $actual) / $stage_delay) }]
+    utl::info FLW 961 "trunk: tap $pair registers at [format %.1f $actual] ps, partitions'\
+      at [format %.1f $target] ps, [format %.1f $stage_delay] ps a stage, $change stages"
+    if { $change > 0 } {
+      set first [$block findInst [lindex $cells 0]]
+      lassign [$first getLocation] x y
+      set input [[$first findITerm A] getNet]
+      for { set added 0 } { $added < $change } { incr added } {
+        set name clk_delay_${pair}_extra$added
+        set net [add_buffer $name $delay_buffer [expr { [um $x] - 0.5 * ($added + 1) }] [um $y] $input]
+        set input $net
+      }
+      [$first findITerm A] connect $input
+    } elseif { $change < 0 } {
+      set removed [expr { min(-$change, [llength $cells]) }]
+      set keep [lrange $cells $removed end]
+      set drop [lrange $cells 0 [expr { $removed - 1 }]]
+      set next [expr { [llength $keep] > 0 ? [[$block findInst [lindex $keep 0]] findITerm A] : [[$block findInst clk_regs_$pair] findITerm A] }]
+      $next connect $tap
+      foreach name $drop {
+        set inst [$block findInst $name]
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+      }
+    }
+  }
+}
