@@ -1,6 +1,7 @@
 // Code table
 module mdx_code_table (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
 
   // Phasor generator
@@ -32,9 +33,22 @@ module mdx_code_table (
     .rdata     (rdata)
   );
 
+  // Enable the checks after a full reset
+  // The table itself has no reset, but before one the read and window
+  // controls upstream can hold any value.
+  logic checking;
+
+  mdx_check_enable u_check_enable (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   // Check that the window and the phasor generator never meet
   always_ff @(posedge clk) begin
-    assert (!(ph_read && win_enable));
+    if (checking) begin
+      assert (!(ph_read && win_enable));
+    end
   end
 
 endmodule

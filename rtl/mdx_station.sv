@@ -16,6 +16,11 @@ module mdx_station #(
   output logic [DATA_PORT_WIDTH-1:0] data_out
 );
 
+  // Keep every station's registers
+  // Stations of different partitions and pairs carry equal bits, and
+  // synthesis would otherwise merge them into one register that drives the
+  // whole spine.
+  (* keep *)
   always_ff @(posedge clk) begin
     ctrl_out <= ctrl_in;
   end
@@ -30,6 +35,7 @@ module mdx_station #(
       .gated_clk (gated_clk)
     );
 
+    (* keep *)
     always_ff @(posedge gated_clk) begin
       data_out <= data_in;
     end

@@ -210,6 +210,7 @@ module mdx_top
 
   mdx_code_table u_code_table (
     .clk        (clk),
+    .rst_n      (main_rst_n),
     .test_mode  (test_mode),
     .ph_read    (ph_read),
     .ph_addr    (ph_addr),
