@@ -4,9 +4,25 @@ module mdx_tb;
 
   localparam int MAX_TILES   = 8;
   localparam int TILE_BEATS  = 1024;
+  localparam int SWEEP_BEATS = 128;
+  localparam int COLUMN_BEATS = 1536;
   localparam int TILE_OUTPUTS = 12288;
   localparam int MAX_ERRORS  = 12;
   localparam int STALL_CYCLES = 30000;
+  localparam int LEAD_STEPS  = 12;
+
+  // A reset that outlasts the acknowledge path, so that an access performed
+  // in reset is acknowledged before rst_n rises
+  localparam int LONG_RESET  = 48;
+
+  // Output beats compared in test mode, column 0 and the first sweep of
+  // column 1, so that both tile RAMs of bank 0 are read
+  localparam int PROBE_BEATS = 1664;
+
+  // Code words for the window checks in test mode
+  localparam logic [7:0] KEPT_WORD = 8'h40;
+  localparam logic [7:0] HELD_WORD = 8'h41;
+  localparam logic [7:0] READ_WORD = 8'h42;
 
   // Bench inputs change this long after a clock edge, in ns
   localparam real DRIVE = 0.1;
@@ -45,16 +61,24 @@ module mdx_tb;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  bit   clocks_stopped = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.943;
     if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 10.0;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (!clocks_stopped || clk) clk = ~clk;
+    end
   end
 
   initial begin
     #2.7;
-    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period / 2.0);
+      if (!clocks_stopped || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   // Design
@@ -86,7 +110,7 @@ module mdx_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (6'b0),
     .scan_out   (scan_out)
@@ -131,6 +155,10 @@ module mdx_tb;
     .out_data   (out_data),
     .out_credit (out_credit)
   );
+
+  // Time of the last rise of reg_ack
+  realtime ack_rise = -1.0;
+  always @(posedge reg_ack) ack_rise = $realtime;
 
   // Bench state
   int          errors = 0;
@@ -621,9 +649,10 @@ module mdx_tb;
     if (u_checker.latencies.size() < 2) fail("the paused tile did not start from idle");
   endtask
 
-  // Both resets from a random state, then a main reset and register port
-  // resets during traffic, all on one load of the code table
+  // Test mode, both resets from a random state, then a main reset and
+  // register port resets during traffic, all on one load of the code table
   task automatic test_resets();
+    test_mode_blocks_macros();
     reset_from_random_state();
     load_code();
     program_case(-1);
@@ -632,6 +661,183 @@ module mdx_tb;
     register_resets_during_output();
     wait_outputs();
     end_case(0);
+  endtask
+
+  // Change test_mode with both clocks stopped, because the port is static
+  task automatic set_test_mode(input logic value);
+    clocks_stopped = 1'b1;
+    #(2.0 * reg_period);
+    test_mode = value;
+    #(reg_period);
+    clocks_stopped = 1'b0;
+    $display("[%0t] test_mode %0b", $realtime, value);
+  endtask
+
+  function automatic logic [63:0] marker(input int index);
+    return {4'h0, 28'h5A5_0000 | 28'(index), 32'hC0DE_0000 | 32'(index)};
+  endfunction
+
+  // Queue the case's tile with one partition's samples in every lane
+  function automatic void queue_same_lanes(input int lane);
+    for (int i = 0; i < TILE_BEATS; i++) begin
+      u_reader.push(1'b1, case_input[i][256], {8{case_input[i][32*lane +: 32]}});
+    end
+  endfunction
+
+  // Assert rst_n in the middle of a sweep and count the edges after which
+  // out_valid is still 1
+  task automatic reset_in_sweep(output int valid_edges);
+    wait_received((u_checker.received / SWEEP_BEATS + 1) * SWEEP_BEATS + 32, "before a reset in a sweep");
+    @(posedge clk);
+    #(DRIVE);
+    rst_n = 1'b0;
+    begin_reset();
+    valid_edges = 0;
+    for (int edge_count = 1; edge_count <= 20; edge_count++) begin
+      @(posedge clk);
+      #(DRIVE);
+      if (out_valid) valid_edges = edge_count;
+    end
+  endtask
+
+  // test_mode at 1 with scan_en at 0. A blocked macro returns no defined
+  // data, so in test mode the output is compared only between the lanes,
+  // which carry the same samples, and against the same tile in normal
+  // operation.
+  task automatic test_mode_blocks_macros();
+    logic [31:0] primed [PROBE_BEATS];
+    logic [31:0] low, high;
+    int differing = 0;
+    int normal_edges, test_edges;
+    load_case("short");
+
+    // Store three code words that the window can tell apart
+    write(CODE_ADDR, KEPT_WORD);
+    for (int i = 0; i < 3; i++) begin
+      write(CODE_DATA_LO, marker(i)[31:0]);
+      write(CODE_DATA_HI, marker(i)[63:32]);
+      write(CODE_CMD, 32'h1);
+    end
+
+    // Run part of a tile in normal operation, which also gives every
+    // partition the same state
+    write(FRAME_TILES, 0);
+    u_checker.lane_mode = 1'b1;
+    u_checker.arm(TILE_OUTPUTS);
+    write(CONTROL, 1);
+    queue_same_lanes(0);
+    wait_received(PROBE_BEATS, "before test mode");
+    for (int i = 0; i < PROBE_BEATS; i++) primed[i] = u_checker.captured[i];
+    reset_in_sweep(normal_edges);
+    #(DRIVE) rst_n = 1'b1;
+    $display("[%0t] %0d output beats taken in normal operation, out_valid held %0d edges into the reset",
+             $realtime, PROBE_BEATS, normal_edges);
+
+    // Read a known word last before test mode
+    write(CODE_ADDR, HELD_WORD);
+    write(CODE_CMD, 32'h2);
+    expect_value(CODE_DATA_LO, 32'hFFFF_FFFF, marker(1)[31:0], "code word read before test mode");
+    set_test_mode(1'b1);
+
+    // Window accesses in test mode reach no RAM
+    write(CODE_ADDR, READ_WORD);
+    write(CODE_CMD, 32'h2);
+    read(CODE_DATA_LO, low);
+    read(CODE_DATA_HI, high);
+    if ({high, low} === marker(2)) fail("a code-table read in test mode returned the stored word");
+    expect_value(CODE_ADDR, 32'hFFFF_FFFF, READ_WORD + 1, "CODE_ADDR after a read in test mode");
+    write(CODE_DATA_LO, ~marker(0)[31:0]);
+    write(CODE_DATA_HI, ~marker(0)[63:32]);
+    write(CODE_ADDR, KEPT_WORD);
+    write(CODE_CMD, 32'h1);
+
+    // Reset the register port in test mode, which must drop reg_ack on the
+    // first reg_clk edge
+    @(posedge reg_clk);
+    u_regs.start(1'b0, ID, 0);
+    for (int i = 0; i < 40 && !reg_ack; i++) @(posedge reg_clk);
+    if (!reg_ack) fail("no reg_ack in test mode");
+    #(DRIVE);
+    reg_rst_n = 1'b0;
+    u_regs.reg_req = 1'b0;
+    @(posedge reg_clk);
+    #(DRIVE);
+    if (reg_ack) fail("reg_ack at 1 one reg_clk edge after reg_rst_n fell in test mode");
+    repeat (3) @(posedge reg_clk);
+    #(DRIVE) reg_rst_n = 1'b1;
+
+    // Same tile in test mode
+    write(FRAME_TILES, 0);
+    u_checker.arm(TILE_OUTPUTS);
+    write(CONTROL, 1);
+    queue_same_lanes(0);
+    wait_received(PROBE_BEATS, "in test mode");
+    for (int i = 0; i < PROBE_BEATS; i++) begin
+      if (u_checker.captured[i] !== primed[i]) differing++;
+    end
+    $display("[%0t] %0d of %0d output beats in test mode differ from normal operation", $realtime, differing,
+             PROBE_BEATS);
+    if (differing == 0) fail("the tile in test mode gave the output of normal operation");
+
+    // Main reset without the synchronisers stops the output two edges sooner.
+    // Clear ENABLE first so that in_ready is already 0, because without the
+    // synchronisers the input logic enters reset on the edge on which
+    // in_ready falls, which an RTL assertion forbids.
+    write(CONTROL, 0);
+    for (int i = 0; i < 200 && in_ready; i++) @(posedge clk);
+    if (in_ready) fail("in_ready still 1 after ENABLE was cleared with the frame taken in");
+    reset_in_sweep(test_edges);
+    $display("[%0t] out_valid held %0d edges into a reset in test mode", $realtime, test_edges);
+    if (test_edges > normal_edges - 2) begin
+      fail($sformatf("out_valid held %0d edges into a reset in test mode, %0d in normal operation", test_edges,
+                     normal_edges));
+    end
+
+    // Leave test mode in reset and release after a full reset length
+    set_test_mode(1'b0);
+    repeat (16) @(posedge clk);
+    #(DRIVE) rst_n = 1'b1;
+
+    // Take other samples in test mode and leave it 12 edges after the last
+    // beat, before the first sweep at 16 edges (3,247 less 24 sweeps, the
+    // partition's 155 and the transport's 4). The bank still holds the
+    // first tile, so column 0 must repeat its output.
+    set_test_mode(1'b1);
+    write(FRAME_TILES, 0);
+    u_checker.arm(TILE_OUTPUTS);
+    write(CONTROL, 1);
+    queue_same_lanes(1);
+    while (u_checker.accepted < TILE_BEATS) begin
+      @(posedge clk);
+      if (u_checker.cycle - u_checker.last_progress > STALL_CYCLES) begin
+        fail("tile not taken in test mode");
+        finish_run();
+      end
+    end
+    repeat (12) @(posedge clk);
+    set_test_mode(1'b0);
+    wait_received(COLUMN_BEATS, "after a tile taken in test mode");
+    differing = 0;
+    for (int i = 0; i < COLUMN_BEATS; i++) begin
+      if (u_checker.captured[i] !== primed[i]) differing++;
+    end
+    $display("[%0t] %0d of %0d output beats of a tile taken in test mode differ from the tile before", $realtime,
+             differing, COLUMN_BEATS);
+    if (differing != 0) fail("a tile taken in test mode was written to the tile buffer");
+    main_reset(16);
+    u_checker.lane_mode = 1'b0;
+
+    // Normal operation again
+    check_reset_values();
+    write(CODE_ADDR, KEPT_WORD);
+    write(CODE_CMD, 32'h2);
+    expect_value(CODE_DATA_LO, 32'hFFFF_FFFF, marker(0)[31:0], "code word written in test mode, low");
+    expect_value(CODE_DATA_HI, 32'hFFFF_FFFF, marker(0)[63:32], "code word written in test mode, high");
+    write(CODE_ADDR, READ_WORD);
+    write(CODE_CMD, 32'h2);
+    expect_value(CODE_DATA_LO, 32'hFFFF_FFFF, marker(2)[31:0], "code word read in test mode, low");
+    expect_value(CODE_DATA_HI, 32'hFFFF_FFFF, marker(2)[63:32], "code word read in test mode, high");
+    $display("[%0t] test mode checked", $realtime);
   endtask
 
   task automatic reset_from_random_state();
@@ -760,8 +966,11 @@ module mdx_tb;
     bit completed;
     longint started;
     int span;
+    string kinds [2] = '{"read", "write"};
     int outcomes [2][2];
+    int last_after [2];
     outcomes = '{'{0, 0}, '{0, 0}};
+    last_after = '{-1000, -1000};
 
     // Measure an access in clk cycles
     write(THRESHOLD, 32'h1234_5678);
@@ -772,25 +981,45 @@ module mdx_tb;
     span = int'(u_checker.cycle - started);
     $display("[%0t] one register access spans %0d clk cycles", $realtime, span);
 
+    // Move the fall of rst_n from ahead of the request (negative offsets, in
+    // half clk periods) to past the end of the access (clk edges). Once rst_n
+    // leads by 1.5 clk periods, the reset synchroniser samples it at least an
+    // edge before the request synchroniser samples the request, so the access
+    // must wait for the end of the reset.
     for (int direction = 0; direction < 2; direction++) begin
-      for (int offset = 0; offset <= span + 4; offset++) begin
+      for (int offset = -LEAD_STEPS; offset <= span + 4; offset++) begin
         automatic logic [31:0] prior = 32'h1000_0000 + offset;
         automatic logic [31:0] written = 32'h2000_0000 + offset;
+        automatic real lead = offset < 0 ? -offset * clk_period / 2.0 : 0.0;
+        automatic int edges = offset < 0 ? 1 + int'($floor(lead / reg_period)) : 0;
         automatic logic [31:0] after;
+        real release_time, ack_time;
+        bit performed_after;
         write(THRESHOLD, prior);
+        ack_rise = -1.0;
         @(posedge reg_clk);
-        u_regs.start(direction == 1, THRESHOLD, written);
         fork
-          u_regs.finish(value, completed);
           begin
-            repeat (offset) @(posedge clk);
-            #(clk_period * ((offset % 2 == 1) ? 0.5 : 0.1));
+            repeat (edges) @(posedge reg_clk);
+            u_regs.start(direction == 1, THRESHOLD, written);
+            u_regs.finish(value, completed);
+          end
+          begin
+            if (offset < 0) begin
+              #(edges * reg_period + DRIVE - lead);
+            end else begin
+              #(DRIVE);
+              repeat (offset) @(posedge clk);
+              #(clk_period * ((offset % 2 == 1) ? 0.5 : 0.1));
+            end
             rst_n = 1'b0;
             begin_reset();
-            repeat (16) @(posedge clk);
+            repeat (offset < 0 ? LONG_RESET : 16) @(posedge clk);
             #(DRIVE) rst_n = 1'b1;
+            release_time = $realtime;
           end
         join
+        ack_time = ack_rise;
         if (!completed) fail($sformatf("%s at reset offset %0d did not complete",
                                        direction ? "write" : "read", offset));
         if (direction == 0) begin
@@ -798,17 +1027,37 @@ module mdx_tb;
           if (value !== prior && value !== 32'hFFFF_FFFF) begin
             fail($sformatf("read at reset offset %0d returned 0x%08h", offset, value));
           end
+          performed_after = value === 32'hFFFF_FFFF;
         end else begin
           read(THRESHOLD, after);
           if (after !== written && after !== 32'hFFFF_FFFF) begin
             fail($sformatf("write at reset offset %0d left 0x%08h", offset, after));
           end
+          performed_after = after === written;
         end
-        outcomes[direction][after == 32'hFFFF_FFFF]++;
+
+        // Check the outcome against the time of the request and the acknowledge
+        if (performed_after && ack_time < release_time) begin
+          fail($sformatf("%s at reset offset %0d has the outcome of an access after the reset but was acknowledged %0.1f ns before rst_n rose",
+                         kinds[direction], offset, release_time - ack_time));
+        end
+        if (!performed_after && lead >= 1.5 * clk_period) begin
+          fail($sformatf("%s requested %0.2f ns after rst_n fell was performed before the reset",
+                         kinds[direction], lead));
+        end
+        outcomes[direction][performed_after]++;
+        if (performed_after) last_after[direction] = offset;
       end
     end
-    $display("[%0t] reads: %0d before reset, %0d reset value; writes: %0d kept, %0d undone", $realtime,
-             outcomes[0][0], outcomes[0][1], outcomes[1][0], outcomes[1][1]);
+    $display("[%0t] reads: %0d before reset, %0d after it; writes: %0d before reset (undone), %0d after it (kept)",
+             $realtime, outcomes[0][0], outcomes[0][1], outcomes[1][0], outcomes[1][1]);
+    $display("[%0t] latest reset offset with the access performed after the reset: read %0d, write %0d", $realtime,
+             last_after[0], last_after[1]);
+    for (int direction = 0; direction < 2; direction++) begin
+      if (outcomes[direction][0] == 0 || outcomes[direction][1] == 0) begin
+        fail($sformatf("the sweep did not reach both outcomes of a %s", kinds[direction]));
+      end
+    end
 
     // Start an access while the main domain is already in reset: it must be
     // performed after the reset ends, so a read returns the reset value and

@@ -35,6 +35,12 @@ module mdx_tb_checker (
   int     mismatches = 0;
   int     reports = 0;
 
+  // In lane mode the lanes carry the same samples and are compared with
+  // each other instead of with the model, and partition 0's beats are kept
+  localparam int CAPTURE_BEATS = 2048;
+  bit          lane_mode = 1'b0;
+  logic [31:0] captured [0:CAPTURE_BEATS-1];
+
   longint cycle = 0;
   int     low_edges = 0;
   bit     reset_acted = 1'b0;
@@ -115,6 +121,18 @@ module mdx_tb_checker (
       if (got[32*p+16 +: 16] !== want[32*p+16 +: 16]) begin
         $display("[%0t] mismatch: %s partition %0d Q 0x%04h, expected 0x%04h", $realtime, place, p,
                  got[32*p+16 +: 16], want[32*p+16 +: 16]);
+      end
+    end
+  endfunction
+
+  function automatic void report_lanes(input int beat, input logic [259:0] got, input logic want_first);
+    if (got[256] !== want_first) begin
+      $display("[%0t] mismatch: beat %0d out_first %0b, expected %0b", $realtime, beat, got[256], want_first);
+    end
+    for (int p = 1; p < 8; p++) begin
+      if (got[32*p +: 32] !== got[31:0]) begin
+        $display("[%0t] mismatch: beat %0d partition %0d 0x%08h, partition 0 0x%08h", $realtime, beat, p,
+                 got[32*p +: 32], got[31:0]);
       end
     end
   endfunction
@@ -202,7 +220,17 @@ module mdx_tb_checker (
               tile_idle[received / TILE_OUTPUTS]) begin
             tile_latency(received / TILE_OUTPUTS);
           end
-          if (got !== expected[received]) begin
+          if (lane_mode) begin
+            if (received < CAPTURE_BEATS) captured[received] = out_data[31:0];
+            if (got[256] !== expected[received][256] || out_data !== {8{out_data[31:0]}}) begin
+              mismatches++;
+              if (reports < MAX_REPORTS) begin
+                reports++;
+                report_lanes(received, got, expected[received][256]);
+              end
+              fail($sformatf("output beat %0d differs between lanes", received));
+            end
+          end else if (got !== expected[received]) begin
             mismatches++;
             if (reports < MAX_REPORTS) begin
               reports++;
