@@ -17,3 +17,4 @@ model-test:
 
 -include flow/mdx_part.mk
 -include flow/mdx_top.mk
+-include flow/checks.mk

@@ -1,0 +1,78 @@
+# Own checks on the final databases, and the whole sign-off
+
+MDX_PART_FINAL ?= $(MDX_PART_ECO)
+MDX_TOP_FINAL ?= $(MDX_TOP_ECO)
+CHECK_WORK = $(CURDIR)/build/checks
+
+.PHONY: layout-report scan-flush-part scan-flush-top flat-timing bus-plan xprop own-checks signoff signoff-part signoff-top
+
+# Utilisation, SLVT share, channels, clock insertion and skew, one corner a session
+layout_libs = $(shell $(MDX_PART_ORFS) -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+layout-report:
+	mkdir -p $(CHECK_WORK)
+	set -e; for level in part top; do \
+	  for corner in SLOW FAST; do \
+	    if [ $$level = part ]; then odb=$(MDX_PART_FINAL); sdc=$(MDX_PART_FINAL)/6_final.sdc; \
+	      libs="$(call layout_libs,SLOW)"; test $$corner = FAST && libs="$(call layout_libs,FAST)"; \
+	    else odb=$(MDX_TOP_FINAL); sdc=$(MDX_TOP_FINAL)/6_final.sdc; \
+	      libs="$(call layout_libs,SLOW) $(MDX_PART_VIEWS)/mdx_part_slow.lib"; \
+	      test $$corner = FAST && libs="$(call layout_libs,FAST) $(MDX_PART_VIEWS)/mdx_part_fast.lib"; fi; \
+	    echo "layout-report: $$level $$corner"; \
+	    LAYOUT_ODB=$$odb/6_final.odb LAYOUT_SPEF=$$odb/6_final.spef LAYOUT_SDC=$$sdc \
+	    LAYOUT_LIBS="$$libs" LAYOUT_CORNER=$$corner LAYOUT_SLVT_LIMIT=28 \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -exit -no_splash -threads 4 scripts/report_layout.tcl \
+	      > $(CHECK_WORK)/layout_$${level}_$$corner.log 2>&1 || { tail -5 $(CHECK_WORK)/layout_$${level}_$$corner.log; exit 1; }; \
+	    grep "^report_layout" $(CHECK_WORK)/layout_$${level}_$$corner.log; \
+	  done; \
+	done
+
+# Scan flush through every chain; NETLIST (and PART_NETLIST for the top) may be .v or .odb
+scan-flush-part: NETLIST ?= $(MDX_PART_FINAL)/6_final.v
+scan-flush-part:
+	$(PYTHON) scripts/scan_flush.py part $(NETLIST)
+
+scan-flush-top: NETLIST ?= $(MDX_TOP_FINAL)/6_final.v
+scan-flush-top: PART_NETLIST ?= $(MDX_PART_FINAL)/6_final.v
+scan-flush-top:
+	$(PYTHON) scripts/scan_flush.py top $(NETLIST) --part-netlist $(PART_NETLIST)
+
+# Flat timing of the top over the partitions, every mode and corner
+flat-timing:
+	scripts/flat_timing.sh --out build/flat/timing \
+	  --top-netlist $(MDX_TOP_FINAL)/6_final.v --top-spef $(MDX_TOP_FINAL)/6_final.spef \
+	  --part-netlist $(MDX_PART_FINAL)/6_final.v --part-spef $(MDX_PART_FINAL)/6_final.spef
+
+# Transport stations, repeaters, layers and segment slack against the budget
+bus-plan:
+	scripts/bus_plan.sh --odb $(MDX_TOP_FINAL)/6_final.odb --timing build/flat/timing
+
+# Four-state reset check at both levels
+xprop:
+	bash scripts/run_xprop.sh --level both
+
+# Every own check, each run even when an earlier one fails
+own-checks:
+	status=0; \
+	for target in layout-report scan-flush-part scan-flush-top flat-timing bus-plan xprop; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own-checks: FAIL $$target"; status=1; }; \
+	done; exit $$status
+
+# Rebuild both levels from the sources to GDS, then sign off and run the own checks
+signoff-part:
+	$(MAKE) --no-print-directory mdx_part-finish
+	$(MAKE) --no-print-directory mdx_part-eco
+	$(MAKE) --no-print-directory mdx_part-views
+	signoff run signoff/mdx_part.toml -j 8 --record
+
+signoff-top:
+	$(MAKE) --no-print-directory mdx_top-finish
+	$(MAKE) --no-print-directory mdx_top-eco
+	signoff run signoff/mdx_top.toml -j 8 --record
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

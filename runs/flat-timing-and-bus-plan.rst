@@ -1,0 +1,342 @@
+Flat timing and the bus plan
+============================
+
+The top holds eight copies of ``mdx_part`` (``u_part0`` to ``u_part7``),
+and each level is implemented against the other's abstract. The partition
+meets port budgets of 700 ps outside, and the top sees the partition only
+through its Liberty view. Two of the project's own checks time the levels
+together. ``scripts/flat_timing.sh`` links ``mdx_top`` over the partition
+netlist in OpenSTA, reads the top's SPEF and one SPEF for each partition
+instance (``read_spef -path u_partN``), and times every mode and corner in a
+session of its own. ``scripts/bus_plan.sh`` reads the transport segments that
+the func session at the slow corner timed and reports each bus group from the
+top's database. Neither check replaces sign-off.
+
+Flat timing
+-----------
+
+The sessions read the Liberty files that the partition flow lists for the
+corner (``SLOW_LIB_FILES`` or ``FAST_LIB_FILES``, which hold the kit's
+WC_NLDM or BC_NLDM libraries and the three macros), never the partition's
+own view. ``constraints/mdx_top.sdc`` takes its mode from ``SIGNOFF_MODE``,
+so the session sets that variable and the mode's variables from
+``signoff/mdx_top.toml`` (``CLK_PERIOD_PS`` 943 in func, 10000 in shift).
+Clocks are propagated, and the SPEFs are then read both before and after the
+SDC, because a fresh top SPEF drops the partition side of every net that crosses
+and a port load set after a read is timed wrongly. ``--ideal-clocks`` is for
+a top without a clock tree.
+
+On the final databases you run it on the flow's final netlists and SPEFs::
+
+   scripts/flat_timing.sh --out build/flat/timing \
+     --top-netlist build/flow_top/results/asap7/mdx_top/base/6_final.v \
+     --top-spef build/flow_top/results/asap7/mdx_top/base/6_final.spef \
+     --part-netlist build/flow_part/results/asap7/mdx_part/base/6_final.v \
+     --part-spef build/flow_part/results/asap7/mdx_part/base/6_final.spef
+
+A SPEF written by sign-off can be given in place of either, and
+``--fast-top-spef`` and ``--fast-part-spef`` give the fast corner its own.
+``--part-spef u_partN=FILE`` gives one instance its own file.
+
+The check fails (exit 1) in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Message
+   * - An input, Liberty or SDC file is missing
+     - ``flat_timing: FAIL: no file ...``
+   * - A partition instance has no SPEF
+     - ``... N partition instances without SPEF``
+   * - A driver with a load has no parasitics, or only some
+     - ``... N loaded drivers without parasitics``
+   * - Setup or hold slack is negative in any session
+     - ``... setup slack ... ps`` or ``... hold slack ... ps``
+   * - A session stops, reports an error or leaves a figure out of its log
+     - ``... no setup result in ...`` and the like
+
+A driver without a load (a clock tree's dummy load or an unused macro
+output) has no wire to annotate. There are 2,276 of them (2,112 dummy loads
+and 164 macro outputs), and they are counted but do not fail the check.
+
+For each session the log lists the five worst setup and hold paths into a
+partition (startpoint in the top), out of one (endpoint in the top) and
+between two, and the summary gives the worst of each.
+
+Bus plan
+--------
+
+A segment runs from one station's registers to the next station's, and the
+last one ends in the partition's pin register (or the east register, or the
+sequencer for the credit return). The check takes every path that ends in
+the station, or passes the partition's pins, so that a path from another
+station into it counts too. The groups hold 88 segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Stations
+     - Segments
+   * - input scatter
+     - ``u_scatter.u_west``, ``u_scatter.u_in_pN_s1`` to ``s3``
+     - west-s1, s1-s2, s2-s3, s3-pin for each partition
+   * - broadcast
+     - ``u_broadcast.u_west``, ``u_broadcast.u_bc_qQ_s1`` to ``s3``
+     - west-s1, s1-s2, s2-s3 for each pair, s3 to each of its two partitions
+   * - output gather
+     - ``u_gather.u_out_pN_s1`` to ``s3``, ``u_gather.u_east``
+     - pin-s1, s1-s2, s2-s3, s3-east for each partition
+   * - credit return
+     - ``u_gather.u_credit_s1`` to ``s4``
+     - s1-s2, s2-s3, s3-s4, s4 to ``u_sequencer``
+
+For each group the report lists the stations (cell count and mean position),
+and for each segment its paths, worst setup slack, nets, repeaters (buffers,
+and inverters that synthesis did not make, on those paths) and the layers of
+the nets' wires. A database without wires gives "not routed". Each repeater
+and its position go to ``bus_plan_repeaters.tsv``. You run it after the flat
+timing::
+
+   scripts/bus_plan.sh --odb build/flow_top/results/asap7/mdx_top/base/6_final.odb \
+     --timing build/flat/timing
+
+Every segment must keep at least 94.3 ps of setup slack at SS in func,
+compared unrounded. The check also fails on a station without paths, on a
+segment line it cannot read and on a net that the database does not hold.
+
+Development run
+---------------
+
+Only placed databases existed when the checks were written, so the inputs
+are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - Top netlist and SPEF
+     - ``build/flow_top/results/asap7/mdx_top/base/3_place.odb`` (placed, no clock tree)
+   * - Partition netlist and SPEF
+     - ``build/flow_part/results/asap7/mdx_part/base/4_cts.odb`` (placed, clock tree)
+   * - Parasitics
+     - ``estimate_parasitics -placement`` with the kit's ``setRC.tcl``
+   * - Clocks
+     - ideal (``--ideal-clocks``), because the top had no tree
+
+You write the views with ``scripts/flat_timing.sh views ODB PREFIX`` (6 s
+for the top, 9 s for the partition). The four sessions took 95 to 111 s each
+and 3 min 13 s together at three at a time, with about 2.7 GB each. The bus
+plan took under a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Into a partition (ps)
+     - Out of a partition (ps)
+     - Between partitions (ps)
+   * - func, SS
+     - -183.04
+     - -7,602.44
+     - +27.41
+     - -28.6
+     - +568.2
+     - +222.2
+   * - func, FF
+     - +138.43
+     - 0
+     - -10.38
+     - +138.4
+     - +715.4
+     - +532.1
+   * - shift, SS
+     - +635.81
+     - 0
+     - +21.95
+     - +4,499.7
+     - +4,507.5
+     - +9,285.3
+   * - shift, FF
+     - +802.53
+     - 0
+     - -10.38
+     - +4,666.9
+     - +4,695.8
+     - +9,589.2
+
+The crossing columns are setup slack. Both checks fail on these inputs, and
+the causes are below.
+
+Scan outputs load the partition's logic. The func failure at SS is inside
+``u_part3``, ``u_part5`` and ``u_part7``::
+
+   Startpoint: u_part3/u_fft.u_twiddle3.value_im[26]$_DFF_P_
+        3   44.6  572.1  240.8  240.8 ^ u_part3/u_fft.u_twiddle3.value_im[26]$_DFF_P_/QN
+                            -183.0   slack (VIOLATED)
+
+That register drives the partition's ``scan_out[3]`` with no buffer, and the
+chain runs on at the top to ``u_part1``, ``u_part3`` and ``u_part5``. The
+partition was closed with 5 fF on its outputs and sees 44.6 fF here. A
+buffer on each ``scan_out`` port in the partition flow would keep the top's
+wire off the function.
+
+The scan false path does not reach the partitions in a flat netlist. The
+func paths from ``scan_in[0]`` into ``u_part0``'s scan inputs fail by 28.6 ps,
+because ``set_false_path -to u_part*/scan_in[*]`` names hierarchical pins,
+which OpenSTA does not take as endpoints (warning 1551). The same exception
+with ``-through`` would hold in both views.
+
+Synthesis merged the stations' control registers. The top's netlist keeps the
+valid registers of ``u_scatter.u_in_p0_s1`` to ``s3`` only, and the sweep and
+reset registers of ``u_broadcast.u_bc_q3_s3`` only, because every copy had
+the same input. One register at the west end then feeds ``in_valid`` of all
+eight partitions, and one at pair 3 feeds ``seq_sweep`` of all eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Worst path
+     - Slack (ps)
+   * - scatter p6 s3-pin
+     - ``u_scatter.u_in_p0_s3.ctrl_out`` to ``u_part6/in_valid_pin``
+     - 15.461244
+   * - scatter p7 s3-pin
+     - ``u_scatter.u_in_p0_s3.ctrl_out`` to ``u_part7/in_valid_pin``
+     - 16.030178
+   * - broadcast q0 s3-p0
+     - ``u_broadcast.u_bc_q3_s3.ctrl_out[1]`` to ``u_part0/sweep_pin``
+     - 33.067104
+   * - broadcast q0 s3-p1
+     - ``u_broadcast.u_bc_q3_s3.ctrl_out[1]`` to ``u_part1/sweep_pin``
+     - 33.686886
+
+Keeping every station's registers (a keep attribute in ``mdx_station``, or
+no register merging in the top's synthesis) would restore the per-partition
+pipeline that the specification describes in section Transport. Every
+other segment keeps at least 178 ps, and the lowest of them (scatter p4 and
+p5 s3-pin, broadcast q1 s3-p2 and s3-p3) start at the same merged registers.
+
+The hold failure at FF (-10.38 ps) is the top's own path into the code-table
+RAM, before the top's hold repair.
+
+Later inputs
+------------
+
+The partition reached ``6_final`` during the work. The flat timing was run
+again on its ``6_final.v`` and ``6_final.spef`` with the same top, and the
+sessions took 149 to 164 s (5 min 2 s together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Into a partition (ps)
+     - Out of a partition (ps)
+   * - func, SS
+     - -181.25
+     - -10,079.39
+     - +27.41
+     - -21.2
+     - +575.7
+   * - func, FF
+     - +149.74
+     - 0
+     - -10.38
+     - +149.7
+     - +723.1
+   * - shift, SS
+     - +635.81
+     - 0
+     - +21.95
+     - +4,507.3
+     - +4,509.3
+   * - shift, FF
+     - +802.53
+     - 0
+     - -10.38
+     - +4,678.2
+     - +4,702.7
+
+The routed partition keeps all three findings. ``value_im[26]`` still sees
+44.0 fF, and the bus plan fails on the same four segments (21.53, 22.06,
+66.35 and 66.91 ps). ``views --extract`` on the partition's ``6_final.odb``
+took 23 s and wrote 61,958 nets.
+
+A clock tree for the top (``4_cts.odb``) also appeared, and the flat timing
+was run once on it with propagated clocks and the placed partition. The
+sessions took 215 to 304 s (7 min 14 s together), and setup at func SS was
+-211.37 ps. Hold in shift fell to -632.48 ps on ``reg_rst_n`` into
+``u_reg_port.u_clk_rst_sync``, a clk register whose input delay is taken from
+reg_clk. The bus plan then failed on ten segments, the worst being scatter p6
+s3-pin at -102.23 ps.
+
+Bad inputs
+----------
+
+Each check was run on bad inputs made under ``build/flat``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Output
+     - Exit
+   * - ``--part-spef u_part0=...`` to ``u_part6=...``, none for ``u_part7``,
+       shift at SS, which passes with all eight
+     - ``flat_timing: no SPEF for u_part7``,
+       ``FAIL: shift slow: 1 partition instances without SPEF``,
+       ``FAIL: shift slow: 61484 loaded drivers without parasitics``
+     - 1
+   * - ``--top-spef build/flat/dev/top_missing.spef``
+     - ``flat_timing: FAIL: no file build/flat/dev/top_missing.spef``
+     - 1
+   * - SDC copy with ``set_clock_latency 459.0`` on the clock pin of
+       ``u_gather.u_credit_s2.ctrl_out$_DFF_P_``, func at SS
+     - ``bus_plan: FAIL: credit s2-s3: setup slack 94.126930 ps, below the
+       94.3 ps budget``
+     - 1
+   * - The result-reading part of ``flat_timing.sh`` on a copy of the shift
+       SS log without its ``worst slack min`` line
+     - ``FAIL: shift slow: no hold result in ...``
+     - 1
+   * - Segment file with credit s2-s3 set to 94.3
+     - no message for that segment
+     - 1 (the four real failures)
+   * - Segment file with the credit s3-s4 line cut to six fields
+     - ``bus_plan: FAIL: unparsed line 87 of ...``,
+       ``FAIL: 87 segments in ..., 88 expected``
+     - 1
+
+An earlier copy of the SDC used ``set_annotated_delay``, which this OpenSTA
+does not have, and the flat timing failed with ``no setup result`` for the
+session. The commands for the first three rows were::
+
+   scripts/flat_timing.sh --top-netlist build/flat/dev/top.v --part-netlist build/flat/dev/part.v \
+     --top-spef build/flat/dev/top.spef --part-spef u_part0=build/flat/dev/part.spef ... \
+     --part-spef u_part6=build/flat/dev/part.spef --ideal-clocks --modes shift --corners slow \
+     --out build/flat/demo_missing_spef
+   scripts/flat_timing.sh ... --top-spef build/flat/dev/top_missing.spef ...
+   scripts/flat_timing.sh ... --ideal-clocks --modes func --corners slow \
+     --sdc build/flat/demo_slow_segment/mdx_top.sdc --out build/flat/demo_slow_segment/timing
+   scripts/bus_plan.sh --odb build/flat/dev/top_3_place.odb --timing build/flat/demo_slow_segment/timing
+
+Not checked
+-----------
+
+No routed database of the top existed, so every segment reads "not routed".
+The layer decoding was tried on a wire made in memory (M4 with a via to M5
+gave ``M4 M5``) and on the routed partition, where every signal net but 20
+gave its layers (``in_valid`` gave M2 to M5). The top's SPEF was estimated
+from the placement, so every figure above will move with the top's routing
+and extraction. The scan paths of the top's own chains 4 and 5 are timed only
+as the SDC leaves them.
