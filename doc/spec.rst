@@ -486,9 +486,28 @@ Clock tree
 
 clk enters at the middle of the north edge and comes down the channel
 between pairs 1 and 2 on M7 to a root at the centre of the spine. A trunk
-runs west and east along the spine with a tap at each pair. The top's tree
-is balanced so that its station registers see the same arrival as the
-registers inside the partitions.
+runs west and east along the spine, through a repeater and a branch buffer
+on each side, to a tap at the middle of each pair. The trunk is symmetric,
+so the four taps see the same arrival. Each tap drives its two partitions'
+clk pins through one buffer, and the top's own registers nearest to it
+through a delay chain and a tree below the chain.
+
+The partitions' registers sit a whole partition tree below their clk pins.
+The delay chain holds the top's registers back by the same amount, so that
+station registers see the same arrival as the registers inside the
+partitions. After the tree is built, each chain is lengthened or shortened
+at the slow corner until the mean arrival at the tap's top registers meets
+the partitions' mean register arrival, which the partition's views record.
+The chain's buffer is about 27 ps at SS, which bounds the mismatch at each
+tap to half of that.
+
+Inside the partition the tree is built by the flow's tree builder, with its
+wires estimated on M5. The RAMs' clock pins are taken off the clock net
+before the tree is built and hung on the nearest leaf of the ungated
+register tree afterwards, so that a RAM is clocked with the registers
+around it rather than on a tree of its own. The same is done for the top's
+code-table RAM. The port budgets count from the registers' mean arrival, so
+the constraints are read again once the tree is built, before timing repair.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ MDX_PART_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 MDX_PART_RESULTS = $(MDX_PART_WORK)/results/asap7/mdx_part/base
 
-.PHONY: mdx_part-synth mdx_part-floorplan mdx_part-place mdx_part-cts mdx_part-grt mdx_part-route mdx_part-finish mdx_part-report mdx_part-check mdx_part-views mdx_part-clean
+.PHONY: mdx_part-synth mdx_part-floorplan mdx_part-place mdx_part-cts mdx_part-grt mdx_part-route mdx_part-finish mdx_part-eco mdx_part-report mdx_part-check mdx_part-views mdx_part-clean
 
 # Run the flow to a stage; every stage's database stays in the results folder
 mdx_part-synth:
@@ -37,6 +37,14 @@ mdx_part-route:
 mdx_part-finish:
 	$(MDX_PART_ORFS) finish
 
+# ECO on the routed database, then the final report and GDS of the variant
+MDX_PART_ECO = $(MDX_PART_WORK)/results/asap7/mdx_part/eco
+mdx_part-eco:
+	$(MDX_PART_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(MDX_PART_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	test -f $(MDX_PART_ECO)/6_1_fill.odb
+	$(MDX_PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Report timing of a stage's database at both corners (STAGE=3_place)
 STAGE ?= 3_place
 mdx_part-report:
@@ -55,15 +63,17 @@ mdx_part-check: mdx_part-place
 
 # Write the views for the top, one session a corner
 # With several corners loaded, every model gets the slow clock-to-output.
-# VIEW_STAGE=4_cts gives early views from the built tree with estimated wires;
+# VIEW_STAGE=4_cts VIEW_RESULTS=$(MDX_PART_RESULTS) gives early views from the
+# built tree with estimated wires;
 # the final views come from the routed database and its extracted SPEF.
 VIEW_STAGE ?= 6_final
+VIEW_RESULTS ?= $(MDX_PART_ECO)
 MDX_PART_VIEWS ?= $(MDX_PART_WORK)/views
 MDX_PART_VIEWS_WORK = $(MDX_PART_VIEWS)_work
 mdx_part_print = $(MDX_PART_ORFS) -s print-$(1) | sed -n 's/^$(1): //p'
 mdx_part-views:
 	mkdir -p $(MDX_PART_VIEWS) $(MDX_PART_VIEWS_WORK)
-	test -f $(MDX_PART_RESULTS)/$(VIEW_STAGE).odb
+	test -f $(VIEW_RESULTS)/$(VIEW_STAGE).odb
 	set -e; for corner in slow typical fast; do \
 	  case $$corner in \
 	    slow) libs="$$($(call mdx_part_print,SLOW_LIB_FILES))" ;; \
@@ -73,16 +83,16 @@ mdx_part-views:
 	  test -n "$$(echo $$libs)" || { echo "views: no libraries for $$corner"; exit 1; }; \
 	  echo "views: $$corner"; \
 	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
-	  VIEW_ODB=$(MDX_PART_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(CURDIR)/constraints/mdx_part.sdc \
+	  VIEW_ODB=$(VIEW_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(CURDIR)/constraints/mdx_part.sdc \
 	  VIEW_TREE=$$(case $(VIEW_STAGE) in 3_*) echo 0 ;; *) echo 1 ;; esac) \
-	  VIEW_SPEF=$$(test $(VIEW_STAGE) = 6_final && echo $(MDX_PART_RESULTS)/6_final.spef) \
+	  VIEW_SPEF=$$(test $(VIEW_STAGE) = 6_final && echo $(VIEW_RESULTS)/6_final.spef) \
 	  VIEW_DIR=$(MDX_PART_VIEWS) VIEW_WORK_DIR=$(MDX_PART_VIEWS_WORK) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_splash -threads 4 flow/mdx_part/write_views.tcl \
 	    > $(MDX_PART_VIEWS_WORK)/$$corner.log 2>&1 || { tail -n 20 $(MDX_PART_VIEWS_WORK)/$$corner.log; exit 1; }; \
 	  grep -E "^views:|^worst slack" $(MDX_PART_VIEWS_WORK)/$$corner.log; \
 	done
-	if [ $(VIEW_STAGE) = 6_final ]; then cp $(MDX_PART_RESULTS)/6_final.gds $(MDX_PART_VIEWS)/mdx_part.gds; fi
+	if [ $(VIEW_STAGE) = 6_final ]; then cp $(VIEW_RESULTS)/6_final.gds $(MDX_PART_VIEWS)/mdx_part.gds; fi
 
 mdx_part-clean:
 	$(MDX_PART_ORFS) clean_all

@@ -12,7 +12,7 @@ MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 MDX_TOP_RESULTS = $(MDX_TOP_WORK)/results/asap7/mdx_top/base
 
-.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-place mdx_top-cts mdx_top-grt mdx_top-route mdx_top-finish mdx_top-check mdx_top-early mdx_top-clean ci
+.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-place mdx_top-cts mdx_top-grt mdx_top-route mdx_top-finish mdx_top-eco mdx_top-check mdx_top-early mdx_top-clean ci
 
 # Write the stand-in partition views, used until the partition flow has its abstract
 mdx_top-standin:
@@ -40,6 +40,14 @@ mdx_top-route:
 # Fill, final report and GDS
 mdx_top-finish:
 	$(MDX_TOP_ORFS) finish
+
+# ECO on the routed database, then the final report and GDS of the variant
+MDX_TOP_ECO = $(MDX_TOP_WORK)/results/asap7/mdx_top/eco
+mdx_top-eco:
+	$(MDX_TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(MDX_TOP_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	test -f $(MDX_TOP_ECO)/6_1_fill.odb
+	$(MDX_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hold the placed top to its floorplan
 mdx_top-check:

@@ -2,10 +2,11 @@ include = "signoff/mdx_part.limits.toml"
 design = "designs/mdx_part.json"
 
 [vars]
-flow = "build/flow_part/results/asap7/mdx_part/base"
+base = "build/flow_part/results/asap7/mdx_part/base"
+flow = "build/flow_part/results/asap7/mdx_part/eco"
 
 [files]
-synth = "$flow/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 

@@ -68,6 +68,8 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# Layer adjustments for global routing only, since the placer reads them too
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -81,7 +83,9 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+# The top's registers sit on short trees below the taps, so half the
+# partition's hold margin serves.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_stations.tcl
 
@@ -92,7 +96,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_stations.tcl
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_CLOCK_DELAY_STAGES = 8
+export TOP_CLOCK_DELAY_STAGES = 4
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
