@@ -5,6 +5,7 @@ include flow/common/dont_use.mk
 
 # Runs repeat exactly only at one thread count
 MDX_TOP_CORES ?= 4
+MDX_TOP_ROUTE_CORES ?= 6
 MDX_TOP_WORK ?= $(CURDIR)/build/flow_top
 MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/config.mk \
@@ -35,11 +36,11 @@ mdx_top-grt:
 	$(MDX_TOP_ORFS) grt
 
 mdx_top-route:
-	$(MDX_TOP_ORFS) route
+	$(MDX_TOP_ORFS) NUM_CORES=$(MDX_TOP_ROUTE_CORES) route
 
 # Fill, final report and GDS
 mdx_top-finish:
-	$(MDX_TOP_ORFS) finish
+	$(MDX_TOP_ORFS) NUM_CORES=$(MDX_TOP_ROUTE_CORES) finish
 
 # ECO on the routed database, then the final report and GDS of the variant
 MDX_TOP_ECO = $(MDX_TOP_WORK)/results/asap7/mdx_top/eco

@@ -80,6 +80,36 @@ this file give the tool's lines, the diagnosis and the fix.
      -
      - 2,599 (top cells)
      - mdx_top-first-placement
+   * - part-4
+     - mdx_part (designed tree)
+     - GDS
+     - -3.8 (sign-off, func)
+     - -0.007
+     - +9.4 (FF, sign-off)
+     - 0
+     - 0
+     - 8,482
+     - mdx_part-route
+   * - top-3, top-4
+     - mdx_top (views of part-4 at its tree)
+     - global route, stopped
+     - +45.7 (after the tree)
+     - 0
+     - +19.4 (after the tree)
+     - 5,344 and 929 (stopped)
+     -
+     -
+     - mdx_top-route
+   * - top-5, top-6
+     - mdx_top (station registers kept, views of routed part-4)
+     - global route, stopped
+     - +63.4 (after the tree)
+     - 0
+     - +9.9 (after the tree)
+     - 6,150 and 920 (stopped)
+     -
+     -
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------
@@ -102,3 +132,18 @@ flow's settings, macros as black boxes).
 
 Neither count comes near the planned 28,000. The value 1 is nearer and
 stays under the limit of 56,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a61994. The last changes before freeze came
+from the reports of this pass: the transport stations keep every register,
+since synthesis had merged equal station registers of different partitions
+(flat timing and bus plan, runs/flat-timing-and-bus-plan.rst), and the code
+table's check is enabled only after a full reset, since gate-level runs from
+all ones fired it (sign-off run 1 of part-4, runs/mdx_part-route.rst). From
+freeze on, CI runs coverage at both levels, and an RTL change needs a reason
+from a report, a review or a failing test.
+
+At freeze the partition outline is 205.74 x 103.95 um (21,387 um2) and the
+top die 897.94 x 220.05 um (197,591 um2).

@@ -127,7 +127,12 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# Keep a site free on each side of a moved cell
+# A new cell abutting a scan flip-flop took the only access point of its SE
+# pin, and the router stopped (DRT-1231).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
     $inst setPlacementStatus PLACED
@@ -146,49 +151,67 @@ foreach inst $changed {
   }
 }
 
-# Route again the nets of each changed cell's neighbours in its row
-# A new cell beside an untouched one can take the only access point of a
-# neighbour's pin, and the router then stops (DRT-1231).
-set bucket_size 2000
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
+# Nets on an instance and on its neighbours within 3 um in its row
+proc eco_nets_around { block inst } {
+  set found {}
   set box [$inst getBBox]
-  for { set x [expr { [$box xMin] / $bucket_size }] } { $x <= [$box xMax] / $bucket_size } { incr x } {
-    dict lappend buckets "[$box yMin],$x" $inst
-  }
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  for { set x [expr { [$box xMin] / $bucket_size - 1 }] } { $x <= [$box xMax] / $bucket_size + 1 } { incr x } {
-    if { ![dict exists $buckets "[$box yMin],$x"] } {
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { abs([$other_box yMin] - [$box yMin]) > 300 || [$other_box xMax] < [$box xMin] - 3000 || [$other_box xMin] > [$box xMax] + 3000 } {
       continue
     }
-    foreach other [dict get $buckets "[$box yMin],$x"] {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] } {
-          dict set nets [$net getName] $net
-          incr neighbours
-        }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set found [$net getName] $net
       }
     }
   }
+  return $found
 }
-puts "eco: $neighbours nets of neighbouring cells added"
 
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+proc eco_destroy_wires { nets } {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+
+eco_destroy_wires $nets
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+
+# Route, and route again around every pin left without access
+# Existing wires of untouched nets can cover the only access point of a pin
+# that the full route had reached first (DRT-1231). The pins are read from
+# this run's log, and their nets and their neighbours' are routed again.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  if { $attempt >= 4 || ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set again {}
+  foreach {match name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      set again [dict merge $again [eco_nets_around $block $inst]]
+    }
+  }
+  if { [dict size $again] == 0 } {
+    error $message
+  }
+  puts "eco: route attempt $attempt stopped on a pin without access; [dict size $again] nets routed again"
+  eco_destroy_wires $again
+}
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)

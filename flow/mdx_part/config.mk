@@ -63,3 +63,4 @@ export CTS_CLUSTER_DIAMETER = 40
 
 # Routing
 export SKIP_REPORT_METRICS ?= 0
+

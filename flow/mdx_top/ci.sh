@@ -63,17 +63,17 @@ no_match() {
   echo "no $what in $*"
 }
 
-# Bench on the RTL, and at the top its mutants, which draw over every module
-# of both levels
+# Bench and coverage on the RTL, and at the top its mutants, which draw over
+# every module of both levels
 signoff_bench() {
   local level=$1
-  signoff run "signoff/$level.toml" -j "$bench_cores" --only lock,design,bench \
+  signoff run "signoff/$level.toml" -j "$bench_cores" --only lock,design,bench,coverage \
     --out "$work/signoff_${level}_bench"
 }
 
 signoff_mutants() {
   local level=$1
-  signoff run "signoff/$level.toml" -j "$flow_cores" --only lock,design,bench,mutants \
+  signoff run "signoff/$level.toml" -j "$flow_cores" --only lock,design,bench,coverage,mutants \
     --out "$work/signoff_${level}_mutants"
 }
 

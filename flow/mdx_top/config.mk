@@ -70,6 +70,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 # Layer adjustments for global routing only, since the placer reads them too
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# The spine's west end stays a few hundred tracks over after 15 rounds of
+# rerouting (744 over 537 gcells in the last run), and further rounds
+# oscillate. The detailed router takes the rest.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -1,0 +1,97 @@
+mdx_part: clock tree, routing and the first full sign-off
+=========================================================
+
+Run part-4 took the placed partition of run part-3 (RTL of commit 7afebc7)
+through the designed clock tree, global and detailed routing and the GDS,
+eight threads, with the flow of commit b5404da. Sign-off run 1 judged its
+routed database in both modes. The ECO stage of commit a89ba89 then made
+run part-4-eco, which sign-off run 2 judged.
+
+Clock tree
+----------
+
+The RAMs' clock pins were taken off the clock before the tree and hung on
+the nearest ungated leaf after it. The constraints were read again with the
+tree built, and timing was repaired at both corners::
+
+   mdx_cts: 8 macro clock pins taken off clk before the tree
+   mdx_cts: u_tile_buffer.g_macro\[2\].u_sram.u_macro/clk on clknet_leaf_78_clk_regs (69.616 um from its driver)
+   [INFO RSZ-0032] Inserted 4283 hold buffers.
+   worst slack max 0.88
+   worst slack min 9.33
+
+Against the stock tree of the probe (insertion about 540 ps, 328 ps from the
+reset flip-flop to the FFT's clock gate), the registers' mean arrival at SS
+came out at 295 ps and the spread of register arrivals on port paths at
+46 ps (sign-off figures ``clock_arrival_clk_func_SS_ns`` and
+``port_skew_ns``). Most of the 4,283 hold buffers sit on scan paths, which
+the flow times with scan_en free.
+
+Routing
+-------
+
+Global routing needed extra iterations and then had no overflow, with
+26.8% of the M2 to M5 resources used. The repair after global routing
+closed setup (WNS 0 at SS). Detailed routing took 45 minutes and ended with
+no violation and 312,880 um of wire. The flow's final report read WNS
+-3.77 ps and TNS -6.93 ps at SS, and two pins over the 320 ps slew limit.
+
+Sign-off run 1
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Result
+   * - setup
+     - -3.8 ps at SS in func, 2 of 13,863 endpoints
+   * - hold
+     - +9.4 ps at FF, met
+   * - slew, capacitance
+     - 2 pins at 0.328 ns against 0.32 ns; capacitance met
+   * - port buffers
+     - scan_out[3:0] driven straight by the last flip-flop of each chain
+   * - clock slew
+     - 185 ps at TT against 60 ps, 81 of 6,717 registers
+   * - DRC, LVS, antenna, routing
+     - clean (0 DRC violations)
+   * - IR drop
+     - 2.27% on VDD, 2.13% on VSS, at the 32x46 register file (limit 1%)
+   * - gate-level simulation
+     - 16 of 16 runs from all ones stopped by the top's code-table check
+   * - everything else
+     - passed (equivalence, RTL match, structure, crossings, placement,
+       macros, grid, power, corners, parasitics, constraints, bench,
+       coverage 100% of lines and branches, mutants)
+
+Causes and fixes
+----------------
+
+The clock slew came from the hanging of the RAMs. No ungated leaf lay near
+RAMs 2 and 3, so the nearest one took up to 78 um of extra wire, and every
+register on it saw a slow edge. The ECO gives each RAM a clock buffer of its
+own at its pins, fed from the leaf's own input net, so that the RAM stays at
+the leaf's level of the tree.
+
+The scan_out ports lost their buffers because the chains are stitched after
+the flow buffers the ports. Flat timing showed what that costs at the top:
+the last flip-flop of chain 3 drives 44.6 fF of wire to the next partition.
+The ECO buffers every output port that a register drives directly.
+
+The two slew pins and the two setup endpoints are left to the ECO's repair
+on the extracted wires.
+
+The gate-level failure is in the top's RTL, which the partition's bench
+also simulates. The code table's check was not gated by the reset, and runs
+that start from all ones fire it. The check is now enabled only after a full
+reset, as every other check is.
+
+The drop at the register file is not fixed. The partition's grid reaches
+the register files only through the M5 straps over them, and the drop must
+be cut to a third. The next partition run needs denser M5 straps and vias
+over the register files in the partition's grid.
+
+The first ECO run stopped in detailed routing (DRT-1231, no access point on
+the SE pin of a scan flip-flop that a new cell abutted). The ECO now keeps a
+free site on each side of every moved cell.

@@ -1,0 +1,70 @@
+mdx_top: clock trunk, routing and the first full sign-off
+=========================================================
+
+Runs top-3 to top-7 took the top through its clock tree and routing. Runs
+top-3 and top-4 were placed on views of the partition of run part-4 at its
+clock tree stage, and kept the placement of run top-2's flow with the new
+scan order. From top-5 on, the top was synthesised again with the RTL of
+commit 4a61994 and placed and routed on the views of the routed partition of
+run part-4. Four threads throughout.
+
+Clock trunk
+-----------
+
+The trunk is built by the hook before the tree (flow/mdx_top/clock_trunk.tcl).
+The tree builder then works only below the four register nets, the 63 gated
+nets and reg_clk. After the tree, the hook measures the mean arrival of the
+top's registers at each tap and lengthens or shortens the delay chain to
+meet the partitions' mean register arrival, which the partition's slow view
+records (252.2 ps from run part-4)::
+
+   [INFO FLW-0961] trunk: tap 0 registers at 632.8 ps, partitions' at 589.8 ps, 26.6 ps a stage, -2 stages
+   [INFO FLW-0961] trunk: tap 1 registers at 624.9 ps, partitions' at 589.2 ps, 26.6 ps a stage, -1 stages
+   [INFO FLW-0961] trunk: tap 2 registers at 585.8 ps, partitions' at 588.4 ps, 26.6 ps a stage, 0 stages
+   [INFO FLW-0961] trunk: tap 3 registers at 628.7 ps, partitions' at 587.9 ps, 26.6 ps a stage, -2 stages
+
+The four taps see their partitions' clk pins at 336 to 338 ps, so the trunk
+itself is balanced within 2 ps. A chain stage is 26.6 ps at SS, so each
+tap's registers end within about 13 ps of the partitions' registers.
+
+Station registers merged by synthesis
+-------------------------------------
+
+Flat timing and the bus plan on the first placed top (run top-3) showed
+that synthesis had merged equal station registers of different partitions
+and pairs: one register drove in_valid of all eight partitions, and four
+segments missed the 94.3 ps budget (15.5 to 33.7 ps). The station's
+registers are now kept (commit 4a61994), which adds 45 flip-flops to the
+top's chain of clk registers (3,983).
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow after 5, 10, 15 and 20 rounds
+   * - top-3
+     - platform's flat 0.25 layer adjustment
+     - 5,344 after 10 (stopped)
+   * - top-4
+     - 0.30 on M2 to 0.05 on M6 and M7, hold margin 10 ps
+     - 6,675, 2,825 and 929 (stopped for the RTL change)
+   * - top-5
+     - station registers kept, views of the routed partition
+     - 5,039, 2,937, 1,759 and 6,150 (stopped)
+   * - top-6
+     - clock nets without the tree builder's non-default rules
+     - 1,692, 1,486, 744 and 920 (stopped)
+
+In top-5, 27 gcells in the row at the north partitions' edge carried 5,212
+of the 6,150 overflow, each on a single clock net with the tree builder's
+non-default rule (usage up to 200 against a capacity of 5). Taking the rules
+off cured that. What is left is real demand: at the spine's west end every
+input bus (8 x 33 bits), every pair's broadcast (4 x about 81 bits) and pair
+0's output run side by side, about 660 wires through a 10 um spine, so the
+buses must spread onto M6 over the partitions. The rerouting rounds
+oscillate between 700 and 900, so run top-7 stops after 15 rounds and
+leaves the rest to the detailed router.

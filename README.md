@@ -12,37 +12,40 @@ stations.
 
 ![Placed top (above) and one placed partition (below, same scale): partitions and RAMs dark grey, FFT blue, target store orange, output gather green, input scatter red, broadcast purple, canceller brown, tile buffer pink, rotator cyan, other logic light grey](runs/layout-placed.png)
 
-The design is **not signed off**. This revision holds the full-size RTL,
-its specification, model and testbench, the constraints, and both levels'
-flows through placement. Clock trees, routing, GDS and the full sign-off
-run are the next work.
+![Routed partition, run part-4: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
+
+The design is **not signed off**. Both levels are taken through their
+designed clock trees, routing and GDS, and the full sign-off has run on the
+routed partition in both modes. The open items are listed below and in
+signoff/pending, each with its figure.
+
+The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, and CI runs coverage at both levels.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, placed partition, SS, scan, OCV, uncertainty | WNS >= -47 ps at 943 ps | -0.3 ps in func (-11.4 ps with scan_en free) | part-3, runs/mdx_part-first-placement.rst |
-| Main clock, placed top, SS | WNS >= -47 ps at 943 ps | +78.5 ps in func (estimate: partition views from a placed partition) | top-2, runs/mdx_top-first-placement.rst |
+| Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup -3.8 ps at SS in func (2 endpoints), hold +9.4 ps at FF | part-4, sign-off run 1, runs/mdx_part-route.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
-| Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); tile latency 3,247 cycles on every tile of every top-level bench run | RTL only; the netlist run comes with the final netlist |
-| Partition cells (synthesised) | 56,000 | 52,832 | part-3 |
-| Top cells (own logic, synthesised) | 28,000 | 12,534 (23,455 placed, with repair buffers and taps) | top-2 |
-| SLVT share | 28% | 13.0% (partition) | part-3 |
-| Partition utilisation | 53% start | 53% | part-3 |
-| Channels between partitions | 10 um | 9.97 um | top-2 |
-| Mutants | 85% and 70% | 26 of 30, 15 of 20 | runs/bench-and-mutants.rst |
-| Bus segment setup slack | 94.3 ps | not measured yet | |
-| Static IR drop | 1% partition, 2% top | not measured yet | |
-| Full sign-off | SIGNOFF PASS | not run yet | |
+| Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); tile latency 3,247 cycles on every tile of every top-level bench run | RTL only; the netlist run comes with the top's final netlist |
+| Partition cells (synthesised) | 56,000 | 52,826 | part-4 |
+| Top cells (own logic, synthesised) | 28,000 | see runs/mdx_top-route.rst | top-7 |
+| SLVT share, partition | 28% | 11.8% after the tree | part-4 |
+| Partition utilisation (cells outside macros, routed) | | 56.5% | part-4, sign-off run 1 |
+| Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
+| Clock, partition (SS) | registers on port paths within 47 ps of their mean | mean arrival 295 ps, port-path spread 46 ps; clock slew at TT 185 ps against 60 (fixed by the ECO, not yet signed off) | part-4 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs of this session |
+| Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst, sign-off run 1 |
+| Static IR drop | 1% partition, 2% top | partition 2.27% (VDD), 2.13% (VSS): missed | part-4, sign-off run 1 |
+| Power, partition, workload | | 59.5 mW at TT (38.7 mW in the RAMs, estimate: typical-only RAM views) | part-4, sign-off run 1 |
+| DRC, LVS, antenna, routing, partition | clean | clean (0 DRC violations) | part-4, sign-off run 1 |
+| Bus segment setup slack | 94.3 ps | on the routed top, runs/flat-timing-and-bus-plan.rst | top-7 |
+| Full sign-off | SIGNOFF PASS | partition: FAIL (gatesim, IR, setup, clock slew, slew and port buffers) | part-4 |
 
-The placement runs part-3 and top-2 were made on the RTL of commit 7afebc7,
-which is also the RTL of this revision. The mutant figures come from the
-sign-off run on commit b75d9d0, and CI passed in a fresh clone of commit
-93faa1c (15 steps, 17 minutes on 15 cores).
-
-The top's figures rest on partition views written from a placed, not routed,
-partition, and the RAMs have typical-only timing views, so they are
-estimates. The sizes are derived in the specification, section Floorplan.
+The RAMs have typical-only timing views, so every path through them and
+their power are estimates.
 
 ## Layout of the repository
 
@@ -71,37 +74,45 @@ Python 3 with numpy runs the model.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off of design and bench at both levels, the partition's flow through global placement with its checks, early sign-off at both levels, and the floorplan checks |
-| `make cases` | Writes the bench cases from the reference model |
-| `make model-test` | Runs the model's own checks |
-| `scripts/run_xprop.sh` | Four-state reset check of both levels in Icarus |
-| `make mdx_part-place` | Partition flow through placement |
-| `make mdx_top-place` | Top flow through placement |
+| `make ci` | The test command: sign-off of design, bench and coverage at both levels, mutants at the top, the partition's flow through global placement with its checks, early sign-off at both levels, and the floorplan checks |
+| `make signoff` | Rebuilds both levels from the sources to GDS (partition, its ECO and views, then the top and its ECO), runs `signoff` on both with `--record`, and then the own checks; outside CI, a few hours |
+| `make own-checks` | Layout report, scan flush at both levels, flat timing, bus plan and the four-state reset check, on the final databases |
+| `make mdx_part-finish`, `make mdx_top-finish` | One level's flow to GDS; stages also as `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` |
+| `make mdx_part-eco`, `make mdx_top-eco` | The scripted ECO on a level's routed database (flow/common/eco.tcl), then its final report and GDS |
+| `make mdx_part-views` | The partition's LEF, one Liberty view a corner (each in a session of its own), GDS and mean register arrival, for the top |
+| `make cases`, `make model-test` | Bench cases from the reference model, and the model's own checks |
 
 Build output goes to build/, which can be a link to a cache folder.
 
 ## Status
 
-Closed in this revision: the full-size RTL of both levels, the bench with
-eight runs that pass on RTL, the reference model, the four-state reset check,
-and placement of both levels at the mission clock.
+Closed in this revision: designed clock trees at both levels (the top's own
+trunk balanced to the partitions' register arrival), routing and GDS of both
+levels, the partition's full sign-off in both modes, the scan flush, flat
+timing and bus plan checks, coverage, the test_mode and register-reset
+bench checks, and RTL freeze.
 
-Open, each with its figure in signoff/pending where the sign-off tool judges
-it: clock trees, routing, GDS, abstracts, the full sign-off run in both modes
-at both corners, flat timing across the levels, the bus plan, power and IR
-drop, the scan shift simulation, coverage and mutants.
+Open, each with its figure in signoff/pending: the partition's IR drop, the
+partition's ECO results under sign-off, the top's full sign-off, gate-level
+simulation of the code-table check change, and the items in the run records.
 
 ## Known weaknesses
 
-- The bench's eight runs take 31 to 36 s in sign-off against its 40 s bar,
-  with little margin on a loaded machine.
-- No bench run raises `test_mode`, so the blocking of the RAM enables in scan
-  test is not simulated yet (two surviving mutants, runs/bench-and-mutants.rst).
-- The top's scan chain 4 has a hop of about 450 um. It is timed only in the
-  shift mode at 10 ns, and the chain order is to be improved.
-- Before the clock tree, hold misses by up to 11.7 ps at the fast corner into
-  the FFT delay-line RAMs and by 10.6 ps into the code-table RAM.
-- The partition views have their clock-tree arcs set to 0, because the
-  partition has no clock tree yet. The top's clock tree must not be built on
-  them.
-
+- The partition's drop is 2.27% against 1% at the FFT's 32x46 register
+  file. The grid over the register files needs denser M5 straps and vias,
+  which is a floorplan change and a new partition run.
+- The top's spine is crowded at its west end, where about 660 bus wires run
+  through 10 um. Global routing ends with 929 overflow on 0.1% of its gcells
+  and leaves the rest to the detailed router.
+- The partition's tree hangs the RAMs on the register tree's leaves, and the
+  ECO then gives each RAM a buffer of its own. The tree hook itself should do
+  that at the next partition run.
+- A main reset in test mode while in_ready is 1 trips the sequencer's check
+  that in_ready falls with the reset. The specification gives no reset order
+  for test mode, and the bench clears ENABLE before that reset.
+- Scan flush simulation is zero-delay and two-state; shift timing is left to
+  the shift mode of sign-off.
+- Flat timing reads the top's SDC, whose scan false path names the
+  partitions' scan_in pins. In the flat view those are hierarchical pins,
+  which OpenSTA ignores, so the flat run times scan_in into the partitions
+  in func.
