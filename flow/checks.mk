@@ -1,7 +1,9 @@
 # Own checks on the final databases, and the whole sign-off
 
-MDX_PART_FINAL ?= $(MDX_PART_ECO)
-MDX_TOP_FINAL ?= $(MDX_TOP_ECO)
+# The ECO's routed result still has router violations, so the final
+# databases are the flow's own.
+MDX_PART_FINAL ?= $(MDX_PART_RESULTS)
+MDX_TOP_FINAL ?= $(MDX_TOP_RESULTS)
 CHECK_WORK = $(CURDIR)/build/checks
 
 .PHONY: layout-report scan-flush-part scan-flush-top flat-timing bus-plan xprop own-checks signoff signoff-part signoff-top
@@ -59,15 +61,14 @@ own-checks:
 	done; exit $$status
 
 # Rebuild both levels from the sources to GDS, then sign off and run the own checks
+# make signoff-part must come first: the top reads the partition's views.
 signoff-part:
 	$(MAKE) --no-print-directory mdx_part-finish
-	$(MAKE) --no-print-directory mdx_part-eco
 	$(MAKE) --no-print-directory mdx_part-views
 	signoff run signoff/mdx_part.toml -j 8 --record
 
 signoff-top:
 	$(MAKE) --no-print-directory mdx_top-finish
-	$(MAKE) --no-print-directory mdx_top-eco
 	signoff run signoff/mdx_top.toml -j 8 --record
 
 signoff:

@@ -32,8 +32,10 @@ mdx_top-place: mdx_top-standin
 mdx_top-cts:
 	$(MDX_TOP_ORFS) cts
 
+# Global routing by the top's own step (flow/mdx_top/global_route.tcl)
 mdx_top-grt:
-	$(MDX_TOP_ORFS) grt
+	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	test -f $(MDX_TOP_RESULTS)/5_1_grt.odb
 
 mdx_top-route:
 	$(MDX_TOP_ORFS) NUM_CORES=$(MDX_TOP_ROUTE_CORES) route

@@ -4,8 +4,8 @@ mdx_part: clock tree, routing and the first full sign-off
 Run part-4 took the placed partition of run part-3 (RTL of commit 7afebc7)
 through the designed clock tree, global and detailed routing and the GDS,
 eight threads, with the flow of commit b5404da. Sign-off run 1 judged its
-routed database in both modes. The ECO stage of commit a89ba89 then made
-run part-4-eco, which sign-off run 2 judged.
+routed database in both modes. The ECO stage (flow/common/eco.tcl) then made
+run part-4-eco, which is not used, for the reason given at the end.
 
 Clock tree
 ----------
@@ -95,3 +95,22 @@ over the register files in the partition's grid.
 The first ECO run stopped in detailed routing (DRT-1231, no access point on
 the SE pin of a scan flip-flop that a new cell abutted). The ECO now keeps a
 free site on each side of every moved cell.
+
+The ECO run part-4-eco
+----------------------
+
+The ECO put a clock buffer at each RAM, buffered the four scan_out ports and
+repaired 315 cells on the extracted wires. Its final report met setup at SS
+(worst slack +1.25 ps) and left one slew pin at -4.4 ps. Its detailed routing
+did not converge. The router stopped four times on pins without an access
+point among the existing wires (DRT-1231), each time on a different pin, and
+the ECO routed each pin's row again. After the fourth attempt the router ended
+with 1,462 violations::
+
+   eco: route attempt 3 stopped on a pin without access; 189 nets routed again
+   [INFO DRT-0199]   Number of violations = 1462.
+
+So run part-4 stays the partition of this revision, and its misses stand in
+signoff/pending. The ECO's fixes move into the flow for the next partition
+run: the RAM clock buffers into the tree hook and the scan_out buffers into
+the scan stitching, both before routing.

@@ -74,6 +74,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # rerouting (744 over 537 gcells in the last run), and further rounds
 # oscillate. The detailed router takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global routing buffered 196 long bus nets along their
+# routes over the partitions, where no row is within the legaliser's reach
+# (DPL-0036 on 16 buffers). The top's slew and timing are left to the ECO
+# on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
