@@ -67,4 +67,29 @@ input bus (8 x 33 bits), every pair's broadcast (4 x about 81 bits) and pair
 0's output run side by side, about 660 wires through a 10 um spine, so the
 buses must spread onto M6 over the partitions. The rerouting rounds
 oscillate between 700 and 900, so run top-7 stops after 15 rounds and
-leaves the rest to the detailed router.
+leaves the rest to the detailed router::
+
+   M2              678451        178130           26.26%             3 /  0 / 352
+   M4              774997        214634           27.69%             2 /  0 / 138
+   M6             2036314        249058           12.23%             2 /  0 / 426
+   Total          9653098        943810            9.78%             9 /  1 / 929
+
+Two steps of the flow's global routing stage could not serve this. Its
+repair buffered 196 long bus nets along their routes over the partitions,
+where no row lies within the legaliser's reach (DPL-0036 on 16 buffers), and
+its power recovery routes again without allowing the last overflow
+(GRT-0116). The top now has a global routing step of its own
+(flow/mdx_top/global_route.tcl) without either, and its timing repair is
+left to an ECO on the extracted wires. Estimated on the global routes, the
+detours cost setup and hold::
+
+   worst slack max -106.61
+   worst slack min -75.14
+
+Against +63.4 ps and +9.9 ps after the tree on placement estimates, that
+is what the routes cost before any repair on them, since many buses leave
+the spine for M6 over the partitions. The worst paths were not read in
+this run. The fix for the next top
+run is room, not repair: a wider spine, or stations that share one
+broadcast bus along the spine, so that the west end carries fewer wires.
+
