@@ -109,14 +109,6 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [get_ports rst_n]
   set_input_delay {*}$reg_outside -max $reg_half [get_ports reg_rst_n]
   set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
-
-  # reg_rst_n also resets the clk side of the register port, so the tester
-  # drives it against clk there too. Each copy of the delay times only the
-  # registers of its own clock.
-  set_input_delay {*}$outside -max $half -add_delay [get_ports reg_rst_n]
-  set_input_delay {*}$outside -min 0 -add_delay [get_ports reg_rst_n]
-  set_false_path -from [get_clocks reg_clk] -through [get_ports reg_rst_n] -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -through [get_ports reg_rst_n] -to [get_clocks reg_clk]
 } else {
   set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

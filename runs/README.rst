@@ -110,6 +110,26 @@ this file give the tool's lines, the diagnosis and the fix.
      -
      -
      - mdx_top-route
+   * - top-7
+     - mdx_top (own global routing step, no repair on the routes)
+     - detailed routing, not finished
+     - -106.6 (global routes, estimate)
+     -
+     - -75.1 (global routes, estimate)
+     - 929
+     - 10,948 after the first pass
+     -
+     - mdx_top-route
+   * - part-4-eco
+     - mdx_part (scripted ECO on part-4)
+     - GDS, not used
+     - +1.25 (flow report)
+     - 0
+     -
+     -
+     - 1,462 router violations
+     -
+     - mdx_part-route
 
 Cell counts at the first synthesis
 ----------------------------------

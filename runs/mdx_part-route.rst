@@ -36,6 +36,24 @@ closed setup (WNS 0 at SS). Detailed routing took 45 minutes and ended with
 no violation and 312,880 um of wire. The flow's final report read WNS
 -3.77 ps and TNS -6.93 ps at SS, and two pins over the 320 ps slew limit.
 
+Layout figures
+--------------
+
+scripts/report_layout.tcl on the routed database with its extracted SPEF at
+SS (the own check of SLVT share, utilisation, insertion and skew)::
+
+   report_layout: core 20722 um2, macros 3145 um2, cells 61755 (8482 um2), utilisation 48.3% of the area outside macros
+   report_layout: SLVT 7328 of 61755 cells, 11.9% (limit 28%); 75979 fill, tap and decap cells not counted
+   report_layout: clock clk: 6723 registers, insertion 295.0 ps mean, 277.1 to 384.3 ps, spread 107.2 ps
+     217.4 setup skew
+
+The 217 ps that report_clock_skew gives is between a register and the FFT's
+clock gate, not between two registers. Sign-off's own utilisation figure
+(56.5%) counts differently from this script's.
+
+The scan flush (scripts/scan_flush.py) passed on the routed netlist, with
+chains of 1,679, 1,679, 1,679 and 1,680 flip-flops.
+
 Sign-off run 1
 --------------
 
@@ -85,7 +103,9 @@ on the extracted wires.
 The gate-level failure is in the top's RTL, which the partition's bench
 also simulates. The code table's check was not gated by the reset, and runs
 that start from all ones fire it. The check is now enabled only after a full
-reset, as every other check is.
+reset, as every other check is. With that change, sign-off's gate-level
+check alone (``--only gatesim``) passed all 16 runs on the synthesised and
+the final netlist of part-4, from random starts and from all ones.
 
 The drop at the register file is not fixed. The partition's grid reaches
 the register files only through the M5 straps over them, and the drop must

@@ -14,9 +14,10 @@ stations.
 
 ![Routed partition, run part-4: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
 
-The design is **not signed off**. Both levels are taken through their
-designed clock trees, routing and GDS, and the full sign-off has run on the
-routed partition in both modes. The open items are listed below and in
+The design is **not signed off**. The partition is taken through its
+designed clock tree, routing and GDS, and the full sign-off has run on it in
+both modes. The top is taken through its own clock trunk and global routing;
+its detailed routing did not finish in this revision. The open items are listed below and in
 signoff/pending, each with its figure.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
@@ -31,7 +32,7 @@ test, and CI runs coverage at both levels.
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); tile latency 3,247 cycles on every tile of every top-level bench run | RTL only; the netlist run comes with the top's final netlist |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-4 |
-| Top cells (own logic, synthesised) | 28,000 | see runs/mdx_top-route.rst | top-7 |
+| Top, after global routing (estimate on the global routes, no repair) | setup and hold >= 0 | setup -106.6 ps, hold -75.1 ps | top-7, runs/mdx_top-route.rst |
 | SLVT share, partition | 28% | 11.8% after the tree | part-4 |
 | Partition utilisation (cells outside macros, routed) | | 56.5% | part-4, sign-off run 1 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
@@ -41,8 +42,8 @@ test, and CI runs coverage at both levels.
 | Static IR drop | 1% partition, 2% top | partition 2.27% (VDD), 2.13% (VSS): missed | part-4, sign-off run 1 |
 | Power, partition, workload | | 59.5 mW at TT (38.7 mW in the RAMs, estimate: typical-only RAM views) | part-4, sign-off run 1 |
 | DRC, LVS, antenna, routing, partition | clean | clean (0 DRC violations) | part-4, sign-off run 1 |
-| Bus segment setup slack | 94.3 ps | on the routed top, runs/flat-timing-and-bus-plan.rst | top-7 |
-| Full sign-off | SIGNOFF PASS | partition: FAIL (gatesim, IR, setup, clock slew, slew and port buffers) | part-4 |
+| Bus segment setup slack | 94.3 ps | not measured on a routed top yet; on the placed top 4 segments missed before the station registers were kept | runs/flat-timing-and-bus-plan.rst |
+| Full sign-off | SIGNOFF PASS | partition: FAIL (IR, setup, clock slew, slew and port buffers; gate-level runs failed too, and pass alone after the code-table fix); top: not run | part-4 |
 
 The RAMs have typical-only timing views, so every path through them and
 their power are estimates.
@@ -87,14 +88,15 @@ Build output goes to build/, which can be a link to a cache folder.
 ## Status
 
 Closed in this revision: designed clock trees at both levels (the top's own
-trunk balanced to the partitions' register arrival), routing and GDS of both
-levels, the partition's full sign-off in both modes, the scan flush, flat
-timing and bus plan checks, coverage, the test_mode and register-reset
-bench checks, and RTL freeze.
+trunk balanced to the partitions' register arrival), routing and GDS of the
+partition and its full sign-off in both modes, the top's global routing, the
+scan flush, flat timing and bus plan checks, coverage, the test_mode and
+register-reset bench checks, and RTL freeze.
 
-Open, each with its figure in signoff/pending: the partition's IR drop, the
-partition's ECO results under sign-off, the top's full sign-off, gate-level
-simulation of the code-table check change, and the items in the run records.
+Open, each with its figure in signoff/pending: the top's detailed routing,
+GDS and full sign-off, flat timing and the bus plan on the routed top, the
+partition's IR drop, setup, clock slew and port buffers, and the items in the
+run records.
 
 ## Known weaknesses
 
@@ -102,8 +104,13 @@ simulation of the code-table check change, and the items in the run records.
   file. The grid over the register files needs denser M5 straps and vias,
   which is a floorplan change and a new partition run.
 - The top's spine is crowded at its west end, where about 660 bus wires run
-  through 10 um. Global routing ends with 929 overflow on 0.1% of its gcells
-  and leaves the rest to the detailed router.
+  through 10 um. Global routing ends with 929 overflow and many buses detour
+  onto M6 over the partitions; detailed routing had 10,948 violations after
+  its first pass. The fix is room (a wider spine) or fewer wires (one shared
+  broadcast bus), not repair.
+- The scripted ECO on the routed partition met setup but its detailed
+  routing did not converge (1,462 violations after four attempts around pins
+  without access), so it is not used.
 - The partition's tree hangs the RAMs on the register tree's leaves, and the
   ECO then gives each RAM a buffer of its own. The tree hook itself should do
   that at the next partition run.
