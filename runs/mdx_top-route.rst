@@ -27,6 +27,11 @@ The four taps see their partitions' clk pins at 336 to 338 ps, so the trunk
 itself is balanced within 2 ps. A chain stage is 26.6 ps at SS, so each
 tap's registers end within about 13 ps of the partitions' registers.
 
+.. image:: mdx_top-cts.png
+
+The top of run top-7 after its tree, from its database 4_cts.odb (partitions
+dark grey, stations in colour, trunk, repair and hold buffers light grey).
+
 Station registers merged by synthesis
 -------------------------------------
 
@@ -93,3 +98,24 @@ this run. The fix for the next top
 run is room, not repair: a wider spine, or stations that share one
 broadcast bus along the spine, so that the west end carries fewer wires.
 
+
+Detailed routing
+----------------
+
+Run top-7's detailed routing (six threads) ended its first pass with 10,948
+violations and had 4,092 at 70% of its second pass when it was stopped, to
+leave the machine to CI before this revision landed. It was converging, but
+no routed database, GDS or sign-off run of the top exists yet, and neither
+flat timing nor the bus plan has run on a routed top.
+
+Not run or not met
+------------------
+
+- The top's full sign-off, flat timing, bus plan, power and IR drop: not run,
+  since the top is not routed.
+- The shift mode's reg_rst_n: flat timing on the placed top (with the tree)
+  gave -632 ps of hold into the clk side of the register port, whose input
+  delay counts from reg_clk. A second input delay against clk removed the
+  crossing's bound (sign-off's constrained check failed in the early run),
+  and a bound within the 943 ps limit cannot hold a 5 ns tester delay, so
+  the constraints are as before and the miss stands.

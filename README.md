@@ -117,6 +117,9 @@ run records.
 - A main reset in test mode while in_ready is 1 trips the sequencer's check
   that in_ready falls with the reset. The specification gives no reset order
   for test mode, and the bench clears ENABLE before that reset.
+- In shift, reg_rst_n has one input delay against reg_clk, and reaches the
+  clk side of the register port too; flat timing on the placed top gave
+  -632 ps of hold there.
 - Scan flush simulation is zero-delay and two-state; shift timing is left to
   the shift mode of sign-off.
 - Flat timing reads the top's SDC, whose scan false path names the
