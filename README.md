@@ -17,8 +17,8 @@ stations.
 The design is **not signed off**. The partition is taken through its
 designed clock tree, routing and GDS, and the full sign-off has run on it in
 both modes. The top is taken through its own clock trunk and global routing;
-its detailed routing did not finish in this revision. The open items are listed below and in
-signoff/pending, each with its figure.
+its detailed routing did not finish in this revision. The open items are
+listed below and in signoff/pending, each with its figure.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
 freeze, an RTL change needs a reason from a report, a review or a failing
@@ -33,10 +33,10 @@ test, and CI runs coverage at both levels.
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); tile latency 3,247 cycles on every tile of every top-level bench run | RTL only; the netlist run comes with the top's final netlist |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-4 |
 | Top, after global routing (estimate on the global routes, no repair) | setup and hold >= 0 | setup -106.6 ps, hold -75.1 ps | top-7, runs/mdx_top-route.rst |
-| SLVT share, partition | 28% | 11.8% after the tree | part-4 |
+| SLVT share, partition | 28% | 11.9% routed (scripts/report_layout.tcl) | part-4 |
 | Partition utilisation (cells outside macros, routed) | | 56.5% | part-4, sign-off run 1 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
-| Clock, partition (SS) | registers on port paths within 47 ps of their mean | mean arrival 295 ps, port-path spread 46 ps; clock slew at TT 185 ps against 60 (fixed by the ECO, not yet signed off) | part-4 |
+| Clock, partition (SS) | registers on port paths within 47 ps of their mean | mean arrival 295 ps, port-path spread 46 ps; clock slew at TT 185 ps against 60: missed (the ECO that fixed it did not route clean) | part-4 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs of this session |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst, sign-off run 1 |
 | Static IR drop | 1% partition, 2% top | partition 2.27% (VDD), 2.13% (VSS): missed | part-4, sign-off run 1 |
