@@ -139,8 +139,10 @@ if {$mode eq "flow"} {
 # scan_en is held at 0 in func, so every scan flip-flop takes D, and the
 # scan inputs of the flip-flops and partitions and the scan_out ports carry
 # nothing that the function uses. The shift mode times them at 10 ns.
+# The SI pins are found at every level, so that the exception also holds
+# where the partitions are read as netlists (flat timing).
 if {$mode eq "func"} {
-  set scan_pins [get_pins -quiet {*/SI u_part*/scan_in[*]}]
+  set scan_pins [get_pins -quiet -hierarchical {*/SI u_part*/scan_in[*]}]
   if {[llength $scan_pins] > 0} {
     set_false_path -to $scan_pins
   }

@@ -484,9 +484,12 @@ spine, its west end carried about 660 wires in 10 um and global routing kept
 Slew is repaired once more on the global routes, because the router takes
 some buses along the spine on M2 to M4, where a 200 um wire without
 repeaters reached 3 ns of slew. A repeater that lands over a partition is
-moved to the nearest row outside it. The rows that touch a partition's edge
-are taken out, because their outer M2 rail would lie on the partition's M2
-obstruction.
+moved to a row outside it: to the row point from which the longer of its
+two wires, from its driver and to its farthest load, is shortest. A hop's
+repeater thus goes to the spine halfway between the channels rather than
+back to the channel it started from, where it left the hop its whole
+length. The rows that touch a partition's edge are taken out, because
+their outer M2 rail would lie on the partition's M2 obstruction.
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +520,23 @@ tree. The end taps drive the port registers of the west and east zones in
 the same way, so that the port registers stay within the port-skew limit
 of one another.
 
+Each group of registers has two chains, one for its clock gates and one for
+the registers hung on the clock directly, because the tree builder does not
+balance a gated branch against a free one: a gate and its tree put the
+gated registers about 100 ps behind the free ones. A chain starts with its
+delay stages beside the tap and reaches its registers through repeaters at
+most 40 um apart, so that no tap drives a long wire.
+
 The partitions' registers sit a whole partition tree below their clk pins.
 The delay chain holds the top's registers back by the same amount, so that
 station registers see the same arrival as the registers inside the
-partitions. After the tree is built, each chain is lengthened or shortened
-at the slow corner until the mean arrival at the tap's top registers meets
-the partitions' mean register arrival, which the partition's views record.
-The chain's buffer is about 27 ps at SS, which bounds the mismatch at each
-tap to half of that.
+partitions. After the tree is built, and again on the global routes, each
+chain gains or loses delay stages at the slow corner until the mean arrival
+at its registers meets the partitions' mean register arrival at its tap,
+which the partition's views record. The balance on the global routes
+counts the routed layers of the trunk's long wires, which placement's
+estimate does not know. A delay stage is about 25 ps at SS, which bounds
+the mismatch of each chain to half of that.
 
 Inside the partition the tree is built by the flow's tree builder, with its
 wires estimated on M5. The RAMs' clock pins are taken off the clock net
@@ -550,9 +562,14 @@ rail's bumps 43.2 um apart in both directions. The top's mesh is made of
 1.6 um straps of each rail on a 5.4 um pitch on M8 and M9, so that three
 straps of a rail lie under each bump, with 0.544 um M7 straps and 0.288 um
 M6 straps on a 10.8 um pitch down to the partitions' M5 pins and the top's
-own M5 straps. The sign-off analysis feeds each bump at three points on
-each of its straps (signoff/mdx_top.bumps.toml, which
-scripts/gen_bumps.tcl writes from the floorplan).
+own M5 straps. One more pair of M6 straps crosses each row of partitions
+at the middle of their M5 pins, where the sign-off analysis feeds a
+partition's current into each pin: with the nearest regular strap 3.4 um
+away, that length of 0.12 um M5 gave more than half of the top's drop.
+Over the code-table RAM the M5 straps are 0.312 um wide on a 2.7 um pitch.
+The sign-off analysis feeds each bump at three points on each of its
+straps (signoff/mdx_top.bumps.toml, which scripts/gen_bumps.tcl writes from
+the floorplan).
 
 The partition's M5 straps are 0.12 um wide in VDD and VSS pairs on a 5.4 um
 pitch. A register file is only about one pitch wide, so four more pairs in

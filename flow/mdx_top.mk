@@ -37,9 +37,19 @@ mdx_top-place: mdx_top-standin
 mdx_top-cts:
 	$(MDX_TOP_ORFS) cts
 
-# Global routing by the top's own step (flow/mdx_top/global_route.tcl)
+# Global routing by the top's own step (flow/mdx_top/global_route.tcl),
+# after two rounds of clock balance on the global routes
+# (flow/mdx_top/clock_balance.tcl)
 mdx_top-grt:
-	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	rm -f $(MDX_TOP_RESULTS)/5_0_balance1.odb $(MDX_TOP_RESULTS)/5_0_balance2.odb
+	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance1 \
+	  BALANCE_IN=4_cts.odb BALANCE_OUT=5_0_balance1.odb run
+	test -f $(MDX_TOP_RESULTS)/5_0_balance1.odb
+	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance2 \
+	  BALANCE_IN=5_0_balance1.odb BALANCE_OUT=5_0_balance2.odb run
+	test -f $(MDX_TOP_RESULTS)/5_0_balance2.odb
+	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	  GRT_IN=5_0_balance2.odb run
 	test -f $(MDX_TOP_RESULTS)/5_1_grt.odb
 
 mdx_top-route:

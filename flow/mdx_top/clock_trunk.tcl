@@ -10,15 +10,28 @@
 # through a chain and a tree of their own, and the end taps the registers of
 # the west and east zones.
 #
+# Each group of registers has two chains: one for the clock gates, whose
+# registers sit a gate and a gated tree lower, and one for the registers
+# hung on the clock directly. The tree builder does not balance the two (the
+# east port register on the directly clocked side was 105 ps ahead of the
+# gated ones in run top-10).
+#
+# A chain is a few delay stages beside its tap, which set its delay, and
+# repeaters at most 40 um apart out to its registers. From a tap with
+# long branches the first stage of the west zone's chain took 131 ps behind
+# a 74 fF load in run top-10, against 67 ps in the east.
+#
 # The partitions' registers sit a whole partition tree below their clk pins,
 # so the chain holds the top's registers back by about that much. After the
-# tree is built the chain is lengthened or shortened until the top's
-# registers at each tap meet the partitions' mean register arrival there.
+# tree is built, and again on the global routes, the delay stages are added
+# or taken out until the top's registers of each chain meet the partitions'
+# mean register arrival at their tap.
 
 namespace eval trunk {
   variable chains
   variable buffer BUFx12f_ASAP7_75t_L
   variable delay_buffer BUFx4_ASAP7_75t_L
+  variable hop 40.0
 }
 
 proc trunk::dbu { value } {
@@ -82,6 +95,7 @@ proc trunk::zone_of { x } {
 
 # The pair whose partitions a chain is balanced to
 proc trunk::pair_of { key } {
+  set key [string trimright $key u]
   switch -- $key {
     w { return 0 }
     e { return 3 }
@@ -89,20 +103,70 @@ proc trunk::pair_of { key } {
   return [string trimleft $key c]
 }
 
-# A delay chain from a tap to a register net, near x on the spine
-proc trunk::add_chain { key tap x spine_y chain_length } {
+# A free instance name from a stem
+proc trunk::free_name { stem } {
+  set block [ord::get_db_block]
+  set index 0
+  while { [$block findInst ${stem}$index] != "NULL" } {
+    incr index
+  }
+  return ${stem}$index
+}
+
+# A delay chain from a tap to a register net near x on the spine: delay
+# stages beside the tap, then repeaters out to the register buffer
+proc trunk::add_chain { key tap tap_x x spine_y chain_length } {
   variable chains
   variable buffer
   variable delay_buffer
+  variable hop
+  set y [expr { $spine_y - 1.0 }]
+  set side [expr { $x < $tap_x - 1.0 ? -1 : 1 }]
   set net $tap
   set cells {}
   for { set stage 0 } { $stage < $chain_length } { incr stage } {
-    set net [add_buffer clk_delay_${key}_$stage $delay_buffer [expr { $x + 1.0 + $stage * 0.5 }] \
-      [expr { $spine_y - 1.0 }] $net]
-    lappend cells clk_delay_${key}_$stage
+    set name clk_delay_${key}_$stage
+    set net [add_buffer $name $delay_buffer [expr { $tap_x + $side * (2.0 + $stage * 0.5) }] $y $net]
+    lappend cells $name
   }
-  set regs [add_buffer clk_regs_$key $buffer [expr { $x - 1.0 }] [expr { $spine_y - 1.0 }] $net]
-  dict set chains $key [list $tap $cells $regs]
+  set hops {}
+  set count [expr { int(ceil(abs($x - $tap_x) / $hop)) - 1 }]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set name clk_hop_${key}_$index
+    set net [add_buffer $name $buffer [expr { $tap_x + ($x - $tap_x) * $index / ($count + 1.0) }] $y $net]
+    lappend hops $name
+  }
+  set regs [add_buffer clk_regs_$key $buffer [expr { $x - 1.0 }] $y $net]
+  dict set chains $key [list $tap $cells $hops $regs]
+}
+
+# The chains of a placed trunk, read back from the database
+proc trunk::recover_chains { } {
+  variable chains
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^clk_regs_(.+)$} [$inst getName] -> key] } {
+      continue
+    }
+    set cells {}
+    set hops {}
+    set net [[$inst findITerm A] getNet]
+    while { 1 } {
+      set driver [[$net getFirstOutput] getInst]
+      set name [$driver getName]
+      if { [string match clk_hop_* $name] } {
+        set hops [linsert $hops 0 $name]
+      } elseif { [string match clk_delay_* $name] } {
+        set cells [linsert $cells 0 $name]
+      } else {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set chains $key [list $net $cells $hops [[$inst findITerm Y] getNet]]
+  }
+  utl::info FLW 966 "trunk: [dict size $chains] chains read back"
 }
 
 # Build the trunk and move every sink of clk to its tap
@@ -165,19 +229,26 @@ proc trunk::build { chain_length } {
   # from their neighbours in the same channel, and the west register's gate
   # hung on a leaf in a channel, 78 um away.
   set chains {}
-  for { set pair 0 } { $pair < 4 } { incr pair } {
-    add_chain $pair [dict get $taps $pair] [pair_centre $pair] $spine_y $chain_length
-  }
-  for { set channel 0 } { $channel < 3 } { incr channel } {
-    add_chain c$channel [dict get $taps $channel] [channel_centre $channel] $spine_y $chain_length
+  foreach kind {"" u} {
+    for { set pair 0 } { $pair < 4 } { incr pair } {
+      add_chain $pair$kind [dict get $taps $pair] [pair_centre $pair] [pair_centre $pair] $spine_y $chain_length
+    }
+    for { set channel 0 } { $channel < 3 } { incr channel } {
+      add_chain c$channel$kind [dict get $taps $channel] [pair_centre $channel] [channel_centre $channel] \
+        $spine_y $chain_length
+    }
   }
 
   # And one from each end tap to the port registers of its zone
   # On the nearest pair's tree the east zone's registers were clocked 138 ps
   # before the mean of the port registers (run top-9).
   set die_x [um [[$block getDieArea] xMax]]
-  add_chain w [dict get $taps 0] [expr { $::env(TOP_WEST_ZONE) / 2.0 }] $spine_y $chain_length
-  add_chain e [dict get $taps 3] [expr { $die_x - $::env(TOP_EAST_ZONE) / 2.0 - 2.0 }] $spine_y $chain_length
+  foreach kind {"" u} {
+    add_chain w$kind [dict get $taps 0] [pair_centre 0] [expr { $::env(TOP_WEST_ZONE) / 2.0 }] $spine_y \
+      $chain_length
+    add_chain e$kind [dict get $taps 3] [pair_centre 3] [expr { $die_x - $::env(TOP_EAST_ZONE) / 2.0 - 2.0 }] \
+      $spine_y $chain_length
+  }
 
   # Hang every register and gate on the register net of the nearest tap
   # The code table goes back on clk, to be hung on the tree after it is built.
@@ -206,17 +277,20 @@ proc trunk::build { chain_length } {
     if { $zone != "" } {
       set nearest $zone
     }
-    $iterm connect [lindex [dict get $chains $nearest] 2]
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      append nearest u
+    }
+    $iterm connect [lindex [dict get $chains $nearest] 3]
     incr moved
   }
 
   # Take out the chains that got no sinks
   dict for {key chain} $chains {
-    lassign $chain tap cells regs
+    lassign $chain tap cells hops regs
     if { [llength [$regs getITerms]] > 1 } {
       continue
     }
-    foreach name [concat $cells clk_regs_$key] {
+    foreach name [concat $cells $hops clk_regs_$key] {
       set inst [$block findInst $name]
       set out [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
@@ -224,8 +298,12 @@ proc trunk::build { chain_length } {
     }
     dict unset chains $key
   }
-  utl::info FLW 960 "trunk: root, 4 branch buffers, 4 taps, [dict size $chains] delay chains of $chain_length stages,\
-    $moved sinks moved to the chains"
+  set hop_count 0
+  dict for {key chain} $chains {
+    incr hop_count [llength [lindex $chain 2]]
+  }
+  utl::info FLW 960 "trunk: root, 4 branch buffers, 4 taps, [dict size $chains] delay chains of $chain_length stages\
+    with $hop_count repeaters, $moved sinks moved to the chains"
 }
 
 # Nets that the tree builder must buffer: the register nets, every gated
@@ -235,7 +313,7 @@ proc trunk::tree_nets { } {
   set block [ord::get_db_block]
   set nets {}
   dict for {pair chain} $chains {
-    lappend nets [[lindex $chain 2] getName]
+    lappend nets [[lindex $chain 3] getName]
   }
   foreach inst [$block getInsts] {
     if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -306,47 +384,95 @@ proc trunk::register_pins { net } {
 }
 
 # Lengthen or shorten each chain so that the top's registers at a tap meet
-# the partitions' mean register arrival
-proc trunk::balance { part_latency } {
+# the partitions' mean register arrival: measure every chain on the
+# parasitics given (placement or global_routing, or none for those already
+# estimated), then change them. Returns the number of chains changed.
+proc trunk::balance { part_latency parasitics } {
+  return [balance_apply [balance_plan $part_latency $parasitics]]
+}
+
+# The stages to add (positive) or take out (negative) for each chain that
+# needs a change
+proc trunk::balance_plan { part_latency parasitics } {
+  variable chains
+  set block [ord::get_db_block]
+  recover_chains
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  if { $parasitics != "none" } {
+    estimate_parasitics -$parasitics
+  }
+  sta::worst_slack_cmd max
+  set changes {}
+  dict for {key chain} $chains {
+    lassign $chain tap cells hops regs
+    set part_pin u_part[expr { 2 * [pair_of $key] }]/clk
+    set target [expr { [arrival $part_pin] + $part_latency }]
+    set pins [register_pins $regs]
+    if { [llength $pins] == 0 } {
+      utl::warn FLW 968 "trunk: chain $key clocks no register, left as it is"
+      continue
+    }
+    set actual [mean_arrival $pins]
+    # A stage between two others, as an added one will be
+    set stage_delay 30.0
+    if { [llength $cells] > 0 } {
+      set stage [lindex $cells [expr { [llength $cells] >= 3 ? 1 : "end" }]]
+      set stage_delay [expr { [arrival $stage/Y] - [arrival $stage/A] }]
+    }
+    # A change of one stage must leave the chain nearer its target than
+    # before, or the chain swings between two lengths
+    set change 0
+    if { abs($target - $actual) > 0.65 * $stage_delay } {
+      set change [expr { max(-8, min(8, round(($target - $actual) / $stage_delay))) }]
+    }
+    utl::info FLW 961 "trunk: chain $key registers at [format %.1f $actual] ps, partitions'\
+      at [format %.1f $target] ps, [format %.1f $stage_delay] ps a stage, $change stages"
+    if { $change != 0 } {
+      dict set changes $key $change
+    }
+  }
+  return $changes
+}
+
+# Add stages beside the tap, or take them from the front; the repeaters stay
+proc trunk::balance_apply { changes } {
   variable chains
   variable delay_buffer
   set block [ord::get_db_block]
-  source /opt/signoff/sdc.tcl
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  dict for {pair chain} $chains {
-    lassign $chain tap cells regs
-    set part_pin u_part[expr { 2 * [pair_of $pair] }]/clk
-    set target [expr { [arrival $part_pin] + $part_latency }]
-    set actual [mean_arrival [register_pins $regs]]
-    set stage [lindex $cells 0]
-    set stage_delay [expr { [arrival $stage/Y] - [arrival $stage/A] }]
-    set change [expr { round(($target - $actual) / $stage_delay) }]
-    utl::info FLW 961 "trunk: chain $pair registers at [format %.1f $actual] ps, partitions'\
-      at [format %.1f $target] ps, [format %.1f $stage_delay] ps a stage, $change stages"
+  recover_chains
+  set changed 0
+  dict for {key change} $changes {
+    lassign [dict get $chains $key] tap cells hops regs
     if { $change > 0 } {
-      set first [$block findInst [lindex $cells 0]]
-      lassign [$first getLocation] x y
-      set input [[$first findITerm A] getNet]
+      set tap_driver [[$tap getFirstOutput] getInst]
+      lassign [$tap_driver getLocation] x y
+      set first_input [expr { [llength $cells] > 0 ? [lindex $cells 0] :
+        [lindex [concat $hops [list clk_regs_$key]] 0] }]
+      set first_input [[$block findInst $first_input] findITerm A]
+      set input $tap
       for { set added 0 } { $added < $change } { incr added } {
-        set name clk_delay_${pair}_extra$added
-        set net [add_buffer $name $delay_buffer [expr { [um $x] - 0.5 * ($added + 1) }] [um $y] $input]
-        set input $net
+        set name [free_name clk_delay_${key}_x]
+        set input [add_buffer $name $delay_buffer [expr { [um $x] + 0.5 * ($added + 1) }] [expr { [um $y] - 1.0 }] \
+          $input]
       }
-      [$first findITerm A] connect $input
-    } elseif { $change < 0 } {
+      $first_input connect $input
+      incr changed
+    } elseif { [llength $cells] > 0 } {
       set removed [expr { min(-$change, [llength $cells]) }]
       set keep [lrange $cells $removed end]
       set drop [lrange $cells 0 [expr { $removed - 1 }]]
-      set next [expr { [llength $keep] > 0 ? [[$block findInst [lindex $keep 0]] findITerm A] : [[$block findInst clk_regs_$pair] findITerm A] }]
-      $next connect $tap
+      set next [lindex [concat $keep $hops [list clk_regs_$key]] 0]
+      [[$block findInst $next] findITerm A] connect $tap
       foreach name $drop {
         set inst [$block findInst $name]
         set out [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out
       }
+      incr changed
     }
   }
+  recover_chains
+  return $changed
 }

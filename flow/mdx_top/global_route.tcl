@@ -3,7 +3,8 @@
 # Runs in the flow's environment (make run RUN_SCRIPT=...) in place of the
 # flow's own step, which routes the nets of its power recovery again without
 # -allow_congestion and stops on the few hundred tracks that the spine's west
-# end kept over. Only hold is repaired here. Writes 5_1_grt.odb, .sdc and the
+# end kept over. Reads GRT_IN, the tree's database after the clock balance
+# rounds, and repairs slew, setup and hold. Writes 5_1_grt.odb, .sdc and the
 # route guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,7 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # the floorplan
 set ::clock_tree_built 1
 file copy -force $::env(MDX_SDC) $::env(RESULTS_DIR)/5_1_grt_in.sdc
-load_design 4_cts.odb 5_1_grt_in.sdc
+load_design $::env(GRT_IN) 5_1_grt_in.sdc
 set_false_path -setup -to [get_pins -quiet */SI]
 source $::env(TOP_DIR)/fastroute.tcl
 
@@ -24,19 +25,95 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
+# The clock chains as they stand on these routes, after the balance rounds
+# (flow/mdx_top/clock_balance.tcl)
+source $::env(TOP_DIR)/clock_trunk.tcl
+set arrival_file [open $::env(PART_VIEWS)/mdx_part_slow.arrival]
+set part_latency [string trim [read $arrival_file]]
+close $arrival_file
+trunk::balance_plan $part_latency none
+
 # Repair slew and capacitance on the global routes
 # Buses that the router takes along the spine on M2 to M4 reached 2.99 ns
 # of slew without repeaters (run top-9). A repeater that lands over a
-# partition or the code table, or on the core's north edge over the
-# partitions, is beyond the legaliser's reach (DPL-0036 on 107 of them), so
-# it goes to the nearest row first. A second pass repairs the nets that
-# such a move has lengthened (58 pins over the limit after one pass).
+# partition or the code table is beyond the legaliser's reach (DPL-0036 on
+# 107 of them), so it goes to a row first: the point of a row from which
+# the longer of its two wires, from its driver and to its farthest load, is
+# shortest. Moved to the nearest row instead, the repeaters of a hop between
+# two channels came back to the channel they started from, and the hop kept
+# its whole length (162 pins over the slew limit at sign-off, run top-10).
+# A second pass repairs the nets that a move has lengthened.
 set block [ord::get_db_block]
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# Location of the cell or port at an iterm's or bterm's end
+proc grt_pin_location { term } {
+  if { [string match *dbBTerm* $term] } {
+    set box [$term getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return [[$term getInst] getLocation]
+}
+
+# The ends of a repeater's wires: its driver and its loads
+proc grt_neighbours { inst } {
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] != $inst } {
+        lappend ends [grt_pin_location $other]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ends [grt_pin_location $bterm]
+    }
+  }
+  return $ends
+}
+
+# Move a repeater that is off the rows to its best row point; returns the
+# distance moved (dbu)
+proc grt_move_to_row { inst rows } {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set ends [grt_neighbours $inst]
+  set nearest ""
+  set best ""
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if { $x1 - $x0 < $width } {
+      continue
+    }
+    set new_x [expr { min(max($x, $x0), $x1 - $width) }]
+    set distance [expr { abs($new_x - $x) + abs($y0 - $y) }]
+    if { $nearest == "" || $distance < $nearest } {
+      set nearest $distance
+    }
+    set longest 0
+    foreach end $ends {
+      lassign $end ex ey
+      set longest [expr { max($longest, abs($new_x - $ex) + abs($y0 - $ey)) }]
+    }
+    set score [expr { $longest + 0.1 * $distance }]
+    if { $best == "" || $score < [lindex $best 0] } {
+      set best [list $score $new_x $y0 $distance]
+    }
+  }
+  if { $nearest <= 2000 } {
+    return 0
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  return [lindex $best 3]
+}
+
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -45,30 +122,18 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
   global_route -start_incremental
   repair_design_helper
   set moved 0
+  set added {}
   foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] } {
-      continue
+    if { ![dict exists $before [$inst getName]] } {
+      lappend added $inst
     }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    foreach row $rows {
-      lassign $row x0 y0 x1 y1
-      if { $x1 - $x0 < $width } {
-        continue
-      }
-      set new_x [expr { min(max($x, $x0), $x1 - $width) }]
-      set distance [expr { abs($new_x - $x) + abs($y0 - $y) }]
-      if { $best == "" || $distance < [lindex $best 0] } {
-        set best [list $distance $new_x $y0]
-      }
-    }
-    if { [lindex $best 0] > 2000 } {
-      $inst setLocation [lindex $best 1] [lindex $best 2]
+  }
+  foreach inst $added {
+    if { [grt_move_to_row $inst $rows] > 0 } {
       incr moved
     }
   }
-  utl::info FLW 965 "global_route: pass $pass, [expr { [llength [$block getInsts]] - [dict size $before] }] repeaters, $moved moved to the nearest row"
+  utl::info FLW 965 "global_route: pass $pass, [expr { [llength [$block getInsts]] - [dict size $before] }] repeaters, $moved moved to a row"
   if { [catch { detailed_placement } message] } {
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unplaced.odb
     error $message

@@ -59,6 +59,50 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.128} -pitch {10.8} -offset {5.4}
 add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.1} -pitch {5.4} -offset {2.7}
 add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.1} -pitch {5.4} -offset {2.7}
+
+# A pair of M6 straps across the middle of each row of partitions
+# Sign-off's drop analysis feeds a partition's current into each of its M5
+# supply pins at the pin's middle. The regular M6 straps crossed the pins
+# 3.4 um from there, and that length of 0.12 um M5 strap gave 15 of the
+# 26 mV of drop at the partitions (run top-10). On the floorplan, with the
+# partitions' and the code table's power of run top-10, the pair took the
+# partitions from 3.74% to 1.64%.
+set part_master [[ord::get_db] findMaster mdx_part]
+set pin_y0 {}
+set pin_y1 {}
+foreach mpin [[$part_master findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if { [[$box getTechLayer] getName] == "M5" } {
+      lappend pin_y0 [$box yMin]
+      lappend pin_y1 [$box yMax]
+    }
+  }
+}
+set pin_middle [expr { ([tcl::mathfunc::min {*}$pin_y0] + [tcl::mathfunc::max {*}$pin_y1]) / 2.0 }]
+set middles {}
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] == $part_master } {
+    set box [$inst getBBox]
+    if { [$inst getOrient] == "R0" } {
+      lappend middles [expr { [$box yMin] + $pin_middle }]
+    } else {
+      lappend middles [expr { [$box yMax] - $pin_middle }]
+    }
+  }
+}
+set middles [lsort -real -unique $middles]
+if { [llength $middles] != 2 } {
+  utl::error FLW 969 "pdn: partition pins' middles at $middles, two rows expected"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_y0 [[$block getCoreArea] yMin]
+set middle_width 0.288
+set middle_spacing 0.096
+set middle_offset [expr { ([lindex $middles 0] - $core_y0) / $dbu - ($middle_width + $middle_spacing) / 2.0 }]
+set middle_pitch [expr { ([lindex $middles 1] - [lindex $middles 0]) / $dbu }]
+add_pdn_stripe -grid {core} -layer {M6} -width $middle_width -spacing $middle_spacing -starts_with GROUND \
+  -pitch [format %.3f $middle_pitch] -offset [format %.3f $middle_offset] -number_of_straps 2
+utl::info FLW 970 "pdn: M6 pairs at [lmap y $middles { format %.3f [expr { $y / double($dbu) }] }] um"
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
@@ -76,8 +120,11 @@ define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {mdx_pa
 add_pdn_connect -grid {partitions} -layers {M5 M6}
 
 # Join the code table's M4 rails through M5 straps over it
+# Three 0.12 um straps of each rail at a 5.4 um pitch carried its 8.6 mA
+# with 14.5 mV of drop (2.08%); 0.312 um straps at 2.7 um gave 11.8 mV
+# (on the floorplan, as above).
 define_pdn_grid -name {code_table} -voltage_domains {CORE} -macro -cells {fakeram_256x64} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid {code_table} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {2.7}
+add_pdn_stripe -grid {code_table} -layer {M5} -width {0.312} -spacing {0.072} -pitch {2.7} -offset {1.35}
 add_pdn_connect -grid {code_table} -layers {M4 M5}
 add_pdn_connect -grid {code_table} -layers {M5 M6}
