@@ -140,7 +140,9 @@ if {$mode eq "flow"} {
 # scan inputs of the flip-flops and partitions and the scan_out ports carry
 # nothing that the function uses. The shift mode times them at 10 ns.
 # The SI pins are found at every level, so that the exception also holds
-# where the partitions are read as netlists (flat timing).
+# where the partitions are read as netlists (flat timing). That scan_en
+# reaches every SE pin and partition uninverted through buffers alone is
+# checked on both levels' databases (scripts/check_scan_enable.tcl).
 if {$mode eq "func"} {
   set scan_pins [get_pins -quiet -hierarchical {*/SI u_part*/scan_in[*]}]
   if {[llength $scan_pins] > 0} {

@@ -485,10 +485,10 @@ Slew is repaired once more on the global routes, because the router takes
 some buses along the spine on M2 to M4, where a 200 um wire without
 repeaters reached 3 ns of slew. A repeater that lands over a partition is
 moved to a row outside it: to the row point from which the longer of its
-two wires, from its driver and to its farthest load, is shortest. A hop's
-repeater thus goes to the spine halfway between the channels rather than
-back to the channel it started from, where it left the hop its whole
-length. The rows that touch a partition's edge are taken out, because
+two wires, from its driver and to its farthest load, is shortest. A
+repeater on a hop of a lane near the spine thus goes into the spine; on a
+lane far from it, the way through the spine is longer than the hop, and the
+repeater stays at a channel. The rows that touch a partition's edge are taken out, because
 their outer M2 rail would lie on the partition's M2 obstruction.
 
 .. list-table::

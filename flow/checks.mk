@@ -5,7 +5,7 @@ MDX_PART_FINAL ?= $(MDX_PART_ECO)
 MDX_TOP_FINAL ?= $(MDX_TOP_RESULTS)
 CHECK_WORK = $(CURDIR)/build/checks
 
-.PHONY: layout-report scan-flush-part scan-flush-top flat-timing bus-plan xprop own-checks signoff signoff-part signoff-top
+.PHONY: layout-report scan-enable scan-flush-part scan-flush-top flat-timing bus-plan xprop own-checks signoff signoff-part signoff-top
 
 # Utilisation, SLVT share, channels, clock insertion and skew, one corner a session
 layout_libs = $(shell $(MDX_PART_ORFS) -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
@@ -27,6 +27,12 @@ layout-report:
 	    grep "^report_layout" $(CHECK_WORK)/layout_$${level}_$$corner.log; \
 	  done; \
 	done
+
+# Scan enable reaches every scan flip-flop and partition uninverted through
+# buffers alone, which the func scan false paths rest on
+scan-enable:
+	SCAN_ENABLE_ODB=$(MDX_PART_FINAL)/6_final.odb openroad -exit -no_splash -no_init scripts/check_scan_enable.tcl
+	SCAN_ENABLE_ODB=$(MDX_TOP_FINAL)/6_final.odb openroad -exit -no_splash -no_init scripts/check_scan_enable.tcl
 
 # Scan flush through every chain; NETLIST (and PART_NETLIST for the top) may be .v or .odb
 scan-flush-part: NETLIST ?= $(MDX_PART_FINAL)/6_final.v
@@ -55,7 +61,7 @@ xprop:
 # Every own check, each run even when an earlier one fails
 own-checks:
 	status=0; \
-	for target in layout-report scan-flush-part scan-flush-top flat-timing bus-plan xprop; do \
+	for target in layout-report scan-enable scan-flush-part scan-flush-top flat-timing bus-plan xprop; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: FAIL $$target"; status=1; }; \
 	done; exit $$status
 

@@ -67,3 +67,18 @@ each run on a copy of their expected data with one value corrupted. Each
 reported the mismatch (for the top-level bench: ``mismatch: beat 5000 (tile
 0, column 3, transmitter 3, bin 8) partition 5 Q 0x0001, expected 0x0009``)
 and ended with BENCH FAIL.
+
+Scan enable check
+-----------------
+
+``scripts/check_scan_enable.tcl`` (``make scan-enable``) traces every SE
+pin and each partition's ``scan_en`` pin back through buffers and
+inverters. It passed on the routed databases of part-5-eco (6,717 pins) and
+top-10 (4,028 pins). On a copy of part-5-eco's database with the SE pin of
+``bank_pin$_DFF_P_`` moved to that flip-flop's own D net (made by odb in
+build/checks) it printed::
+
+   check_scan_enable: bank_pin$_DFF_P_/SE from port seq_bank, uninverted
+   check_scan_enable: FAIL: 1 of 6717 pins are not driven by scan_en through buffers alone
+
+and exited 1.

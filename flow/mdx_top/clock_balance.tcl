@@ -18,7 +18,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {BALANCE_IN BALANCE_OUT} {
   if { ![info exists ::env($name)] } {
-    utl::error FLW 971 "clock_balance: $name is not set"
+    utl::error FLW 974 "clock_balance: $name is not set"
   }
 }
 set ::clock_tree_built 1

@@ -63,6 +63,9 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# Routing obstructions on M1 to M5 in the edge strips over the partitions
+# (flow/mdx_top/pdn.tcl): on from run top-12, off in runs top-11 and before
+export TOP_EDGE_BLOCKAGE ?= 1
 
 # Routing layers M1 to M7, supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2

@@ -96,13 +96,14 @@ if { [llength $middles] != 2 } {
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_y0 [[$block getCoreArea] yMin]
+set core_y1 [[$block getCoreArea] yMax]
 set middle_width 0.288
 set middle_spacing 0.096
 set middle_offset [expr { ([lindex $middles 0] - $core_y0) / $dbu - ($middle_width + $middle_spacing) / 2.0 }]
 set middle_pitch [expr { ([lindex $middles 1] - [lindex $middles 0]) / $dbu }]
 add_pdn_stripe -grid {core} -layer {M6} -width $middle_width -spacing $middle_spacing -starts_with GROUND \
   -pitch [format %.3f $middle_pitch] -offset [format %.3f $middle_offset] -number_of_straps 2
-utl::info FLW 970 "pdn: M6 pairs at [lmap y $middles { format %.3f [expr { $y / double($dbu) }] }] um"
+utl::info FLW 973 "pdn: M6 pairs at [lmap y $middles { format %.3f [expr { $y / double($dbu) }] }] um"
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
@@ -128,3 +129,33 @@ define_pdn_grid -name {code_table} -voltage_domains {CORE} -macro -cells {fakera
 add_pdn_stripe -grid {code_table} -layer {M5} -width {0.312} -spacing {0.072} -pitch {2.7} -offset {1.35}
 add_pdn_connect -grid {code_table} -layers {M4 M5}
 add_pdn_connect -grid {code_table} -layers {M5 M6}
+
+# Keep the router out of the edge strips beyond the partitions on M1 to M5
+# The core ends 1.08 um inside the north and south edges, and the strip
+# between the partitions and the die edge has no obstruction. Global routing
+# took hops between channels along it on M2, about 46 ohm/um (213 um of M2
+# on one net, 0.53 ns of slew at its repeater, run top-11), where M6 over the
+# partitions gives about 12. The channels' ends stay open.
+# On by default (TOP_EDGE_BLOCKAGE = 1): a trial of run top-11's revision
+# with it had no slew or capacitance violation left after repair at global
+# routing, against 50 without it.
+set obstructed 0
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if { !$::env(TOP_EDGE_BLOCKAGE) || [$inst getMaster] != $part_master } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMax] == $core_y1 } {
+    set strip [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  } elseif { [$box yMin] == $core_y0 } {
+    set strip [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+  } else {
+    continue
+  }
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+    incr obstructed
+  }
+}
+utl::info FLW 975 "pdn: $obstructed routing obstructions in the edge strips over the partitions"
