@@ -38,15 +38,15 @@ mdx_top-cts:
 	$(MDX_TOP_ORFS) cts
 
 # Global routing by the top's own step (flow/mdx_top/global_route.tcl),
-# after two rounds of clock balance on the global routes
-# (flow/mdx_top/clock_balance.tcl)
+# after two rounds of clock balance on the global routes, the second with
+# the port registers' trim (flow/mdx_top/clock_balance.tcl)
 mdx_top-grt:
 	rm -f $(MDX_TOP_RESULTS)/5_0_balance1.odb $(MDX_TOP_RESULTS)/5_0_balance2.odb
 	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance1 \
 	  BALANCE_IN=4_cts.odb BALANCE_OUT=5_0_balance1.odb run
 	test -f $(MDX_TOP_RESULTS)/5_0_balance1.odb
 	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance2 \
-	  BALANCE_IN=5_0_balance1.odb BALANCE_OUT=5_0_balance2.odb run
+	  BALANCE_IN=5_0_balance1.odb BALANCE_OUT=5_0_balance2.odb BALANCE_TRIM=1 run
 	test -f $(MDX_TOP_RESULTS)/5_0_balance2.odb
 	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
 	  GRT_IN=5_0_balance2.odb run

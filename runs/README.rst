@@ -180,6 +180,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0
      - 8,390
      - mdx_part-route
+   * - top-11
+     - mdx_top (split clock chains balanced on the global routes, middle M6 pair, views of part-5-eco)
+     - GDS
+     - +47.6 (sign-off, func)
+     - 0
+     - -503 (sign-off, shift reset)
+     - 0
+     - 0
+     -
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

@@ -369,3 +369,24 @@ reg_rst_n into the register port's clk side, as at sign-off.
 The bus plan failed on three scatter segments from the west register to
 the first station, with 88.7, 90.3 and 94.1 ps of setup slack against the
 94.3 ps budget (pairs 3, 5 and 7).
+
+Own checks on runs top-11 and part-5-eco
+----------------------------------------
+
+``make own-checks`` ran on the routed database of run top-11 and that of
+part-5-eco. The build folder of this run was lost with its machine; the
+figures are those read from the check's log at the time.
+
+- Layout report: passed. SLVT 2.5% at the top and 12.3% in the
+  partition. clk reaches the top's registers between 285.8 and 632.4 ps
+  at SS (mean 588.5 ps).
+- Scan enable (new, scripts/check_scan_enable.tcl): passed, 6,717 scan
+  pins in the partition and 4,028 at the top traced to scan_en through
+  buffers and an even count of inverters.
+- Scan flush and four-state reset: passed at both levels.
+- Bus plan: passed, every segment at least 94.3 ps of setup slack.
+- Flat timing: failed. func slow setup +13.0 ps (the scan-in false path
+  now finds its pins at every level) and hold +3.67 ps; func fast hold
+  -12.09 ps from u_gather.u_credit_s1 to u_credit_s2, as at sign-off;
+  shift slow hold -503.0 ps and shift fast -336.85 ps on reg_rst_n into
+  the register port's clk side, as at sign-off.

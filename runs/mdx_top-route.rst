@@ -363,3 +363,89 @@ for the reason given with the flow's constraints above.
 The IR drop fell by half with the denser mesh. Where along the path from
 the bumps to the partitions' M5 pins the remaining drop arises has not been
 measured.
+
+
+Run top-11: split clock chains, balance on the global routes, middle M6 pair
+---------------------------------------------------------------------------
+
+Changes from run top-10, each from a finding above:
+
+- Each group of top registers has two chains, one for its clock gates and
+  one for the registers hung on clk directly ("u" chains), 14 in all, with
+  the delay stages beside the tap and repeaters at most 40 um apart out to
+  the register buffer (flow/mdx_top/clock_trunk.tcl).
+- The chains are balanced a second and a third time on the global routes,
+  each round in a session of its own (flow/mdx_top/clock_balance.tcl):
+  after round 1 every chain was within about 20 ps of its partitions'
+  register arrival, and round 2 changed none.
+- An extra M6 VSS/VDD pair runs at the middle of the partitions' M5 pins
+  (53.048 and 167.002 um), and the code table's M5 straps are 0.312 um wide
+  at a 2.7 um pitch (flow/mdx_top/pdn.tcl). On PSM with run top-10's
+  powers, the worst drop fell from 3.74% to 2.08% with the pair and to
+  1.68% with the wider code-table straps as well; with the M5 straps' own
+  resistance set to zero it was 1.69%, so the M5 straps carry most of it.
+- Repeaters that repair put off the rows go to the row point that
+  shortens the longer of their driver and farthest-load wires
+  (flow/mdx_top/global_route.tcl).
+- The func scan-in false path finds its pins at every level
+  (get_pins -hierarchical): the flat func setup went from -46 ps to +13.0
+  ps in the project's flat timing.
+
+Detailed routing ended with 0 violations. The full sign-off in both modes
+(recorded in runs/signoff.csv) ended SIGNOFF FAIL with 25 checks passed.
+The build folder of this run was lost with its machine; the figures below
+are those read from its report at the time and those in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top-10
+     - Run top-11
+   * - Slew at SS (limit 0.32 ns)
+     - 162 pins, up to 0.74 ns
+     - 172 pins, up to 0.74 ns (TT 122, FF 105)
+   * - Setup at SS
+     - +21.7 ps
+     - +47.6 ps
+   * - Hold in shift
+     - -641 ps on reg_rst_n (38 endpoints)
+     - -503 ps on reg_rst_n at SS, -394 TT, -337 FF
+   * - Hold in func
+     - -14.0 ps at FF on out_first
+     - -12.1 ps at FF, -4.0 ps at TT, u_gather.u_credit_s1 to u_credit_s2
+   * - Port skew (limit 47 ps)
+     - 181 ps at SS
+     - 62.4 ps at SS, 49.2 ps at TT, FF met
+   * - IR drop (limit 2%)
+     - 3.74%, 3.59%
+     - met (the pending row for it then failed as stale and was removed)
+   * - Power
+     - 487.8 mW
+     - 488.1 mW
+   * - Routing
+     - clean
+     - clean
+
+Diagnosis. The port skew is one register: u_gather.u_credit_s1, on leaf
+clkbuf_2_1__f_clk_regs_c2u_out of the c2u chain's tree, at 0.527 ns
+against the port registers' mean of 0.589 ns at SS, 1 of 518. The func
+hold miss from it to u_credit_s2 follows. The chains set each group's
+mean, and within a chain's tree one leaf can still come early; the next
+run holds such a register back by buffers of its own in front of its
+clock pin (trunk::trim_ports, in the last balance round).
+
+The slew misses are hops between the channels' stations. Global routing
+took them along the edge strips between the partitions and the die edge,
+1.08 um wide, on M2 (about 46 ohm/um against 12 on M6): net5580 had 213
+um of M2 and 0.53 ns of slew at its repeater. A trial of this revision
+with routing obstructions on M1 to M5 over each partition's span of the
+strips (TOP_EDGE_BLOCKAGE = 1 in flow/mdx_top/config.mk) had no overflow
+and no slew or capacitance violation left after repair on the global
+routes, against 50 in run top-11, with setup -10.3 ps and hold +6.85 ps
+at that stage. It was judged at global routing only; its detailed
+routing was stopped by the end of the session. The obstructions are on
+from the next run.
+
+The shift-mode hold on reg_rst_n stays, for the reason given with the
+flow's constraints above.

@@ -3,7 +3,8 @@
 # Runs in the flow's environment (make run RUN_SCRIPT=...) between the tree
 # and global routing, once a round. Routes the design globally, measures
 # each clock chain on the global routes, adds or takes out its delay stages
-# (flow/mdx_top/clock_trunk.tcl) and writes the database without routes.
+# (flow/mdx_top/clock_trunk.tcl), in the last round holds back early port
+# registers, and writes the database without routes.
 # On placement parasitics the west zone's registers were balanced within 13
 # ps of their partitions, and came out 130 ps later than the east zone's
 # once routed (run top-10), because placement does not know on which layers
@@ -36,9 +37,15 @@ set arrival_file [open $::env(PART_VIEWS)/mdx_part_slow.arrival]
 set part_latency [string trim [read $arrival_file]]
 close $arrival_file
 set changes [trunk::balance_plan $part_latency none]
+# In the last round (BALANCE_TRIM = 1), early port registers get buffers of
+# their own, measured on the same routes before any change
+set trimmed 0
+if { [info exists ::env(BALANCE_TRIM)] && $::env(BALANCE_TRIM) } {
+  set trimmed [trunk::trim_ports]
+}
 set changed [trunk::balance_apply $changes]
-utl::info FLW 967 "clock_balance: $changed chains changed"
-if { $changed > 0 } {
+utl::info FLW 967 "clock_balance: $changed chains changed, $trimmed trim buffers added"
+if { $changed > 0 || $trimmed > 0 } {
   detailed_placement
   check_placement -verbose
 }

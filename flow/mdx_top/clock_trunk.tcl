@@ -476,3 +476,73 @@ proc trunk::balance_apply { changes } {
   recover_chains
   return $changed
 }
+
+# Registers of the chains on port paths: data pins in the fanout of a data
+# input, or clock pins among the start points of an output
+proc trunk::port_register_pins { } {
+  variable chains
+  set registers {}
+  foreach pin [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
+    dict set registers [get_full_name [get_property $pin instance]] 1
+  }
+  foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set registers [get_full_name [get_property $pin instance]] 1
+  }
+  set pins {}
+  dict for {key chain} $chains {
+    foreach pin [register_pins [lindex $chain 3]] {
+      if { [dict exists $registers [file dirname $pin]] } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Hold back port registers that their leaf clocks early
+# Sign-off holds the registers on port paths within 5% of the period (47
+# ps) of their mean arrival at every corner. The chains set each group's
+# mean; within a chain's tree one leaf can still come early (u_gather's
+# credit register, 62 ps before the mean at SS, run top-11). A register
+# more than TRIM_PS before the mean gets buffers of its own in front of its
+# clock pin, one for about each TRIM_STAGE_PS; a late one is reported only.
+# Measures on the parasitics already estimated. Returns the buffers added.
+proc trunk::trim_ports { } {
+  variable delay_buffer
+  set trim_ps 20.0
+  set trim_stage_ps 25.0
+  set block [ord::get_db_block]
+  recover_chains
+  set pins [port_register_pins]
+  if { [llength $pins] == 0 } {
+    utl::error FLW 976 "trunk: no port register below the chains"
+  }
+  set arrivals {}
+  foreach pin $pins {
+    dict set arrivals $pin [arrival $pin]
+  }
+  set mean [mean_arrival $pins]
+  set lo [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set hi [tcl::mathfunc::max {*}[dict values $arrivals]]
+  utl::info FLW 977 "trunk: [llength $pins] port registers at [format %.1f $mean] ps mean,\
+    [format %.1f $lo] to [format %.1f $hi] ps"
+  set added 0
+  dict for {pin value} $arrivals {
+    set early [expr { $mean - $value }]
+    if { $early > $trim_ps } {
+      set stages [expr { max(1, round($early / $trim_stage_ps)) }]
+      set inst [$block findInst [file dirname $pin]]
+      set iterm [$inst findITerm [file tail $pin]]
+      set net [$iterm getNet]
+      lassign [$inst getLocation] x y
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        set net [add_buffer [free_name clk_trim_[incr added]_x] $delay_buffer [um $x] [um $y] $net]
+      }
+      $iterm connect $net
+      utl::info FLW 978 "trunk: $pin [format %.1f $early] ps early, $stages buffers"
+    } elseif { -$early > $trim_ps } {
+      utl::info FLW 979 "trunk: $pin [format %.1f [expr { -$early }]] ps late, left as it is"
+    }
+  }
+  return $added
+}

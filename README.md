@@ -12,15 +12,15 @@ stations.
 
 ![Placed top (above) and one placed partition (below, same scale): partitions and RAMs dark grey, FFT blue, target store orange, output gather green, input scatter red, broadcast purple, canceller brown, tile buffer pink, rotator cyan, other logic light grey](runs/layout-placed.png)
 
-![Routed top, run top-9, from its GDS with the partitions merged](runs/mdx_top-routed.png)
+![Routed top, run top-11, from its GDS with the partitions merged](runs/mdx_top-routed.png)
 
 ![Routed partition, run part-4: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
 
 The design is **not signed off**. The partition is: its run part-5-eco
 passes the whole sign-off in both modes (SIGNOFF PASS). The top, run
-top-10, is routed to GDS and fully signed off in both modes, and misses
-slew on 162 pins, port skew, hold in shift on reg_rst_n and at one output
-at FF, and IR drop. The open items are listed below and in signoff/pending,
+top-11, is routed to GDS and fully signed off in both modes, and misses
+slew on 172 pins, port skew at one register, hold in shift on reg_rst_n
+and func hold behind that register. The open items are listed below and in signoff/pending,
 each with its figure.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
@@ -32,24 +32,24 @@ test, and CI runs coverage at both levels.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +13.0 ps at SS, hold +3.4 ps | part-5-eco, runs/mdx_part-route.rst |
-| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup +21.7 ps at SS; hold -641 ps in shift on reg_rst_n into the clk side (38 endpoints), output hold -14.0 ps at FF on out_first | top-10, runs/mdx_top-route.rst |
+| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup +47.6 ps at SS; hold -503 ps in shift on reg_rst_n into the clk side (38 endpoints), func hold -12.1 ps at FF from u_gather.u_credit_s1 | top-11, runs/mdx_top-route.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); gate-level runs of the routed top pass 16 of 16 | top-9 sign-off |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-5 |
 | Top cells (synthesised) | 28,000 | 12,659 | top-9 |
-| Top global routing | no overflow | 0 (929 in top-7) | top-8 to top-10 |
+| Top global routing | no overflow | 0 (929 in top-7) | top-8 to top-11 |
 | SLVT share, partition | 28% | 11.9% routed (scripts/report_layout.tcl) | part-4 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
 | Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 59.9 ps; port skew 15.7 ps | part-5-eco sign-off |
-| Clock, top | port registers within 47 ps | 181 ps: missed (east zone register early) | top-10 sign-off |
+| Clock, top | port registers within 47 ps | 62.4 ps at SS, 49.2 ps at TT: missed (one credit register early; 181 ps in top-10) | top-11 sign-off |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst |
-| Static IR drop | 1% partition, 2% top | partition 0.77%; top 3.59% (VDD), 3.74% (VSS): missed | part-5-eco, top-10 |
-| Slew | 0.32 ns | partition met; top 162 pins up to 0.74 ns: missed (1,003 up to 2.99 ns in top-9) | part-5-eco, top-10 |
-| Power, workload at TT | | partition 59.3 mW; top 487.8 mW (estimate: typical-only RAM views) | part-5-eco, top-10 |
-| DRC, LVS, routing | clean | partition clean; top DRC, LVS and routing clean | part-5-eco, top-10 |
-| Bus segment setup slack | 94.3 ps | 88.7 ps on three scatter segments: missed | top-10, runs/flat-timing-and-bus-plan.rst |
-| Full sign-off | SIGNOFF PASS | partition PASS; top FAIL (slew, shift and output hold, port skew, IR) | part-5-eco, top-10 |
+| Static IR drop | 1% partition, 2% top | partition 0.77%; top met (3.74% in top-10) | part-5-eco, top-11 |
+| Slew | 0.32 ns | partition met; top 172 pins up to 0.74 ns at SS: missed (162 in top-10) | part-5-eco, top-11 |
+| Power, workload at TT | | partition 59.3 mW; top 488.1 mW (estimate: typical-only RAM views) | part-5-eco, top-11 |
+| DRC, LVS, routing | clean | partition clean; top DRC, LVS and routing clean | part-5-eco, top-11 |
+| Bus segment setup slack | 94.3 ps | every segment at least 94.3 ps: met (88.7 ps in top-10) | top-11, runs/flat-timing-and-bus-plan.rst |
+| Full sign-off | SIGNOFF PASS | partition PASS; top FAIL (slew, shift and func hold, port skew) | part-5-eco, top-11 |
 
 The RAMs have typical-only timing views, so every path through them and
 their power are estimates.
@@ -93,19 +93,23 @@ Build output goes to build/, which can be a link to a cache folder.
 
 ## Status
 
-Closed in this revision: the partition's setup and clock slew, by an ECO
-of threshold swaps only on the routed database (run part-5-eco, SIGNOFF
-PASS); at the top the supply shorts at the spine edges, the setup miss, the
-crossing entry for the resets, the scan_in port buffers and the test_mode
-net's slew; the top's slew misses fell from 1,003 to 162 pins and its IR
-drop from 8.05% to 3.74% (run top-10).
+Closed in this revision: at the top the IR drop (2% met, 3.74% in run
+top-10), the output hold at out_first and the bus plan (every segment at
+least 94.3 ps), in run top-11; the port skew fell from 181 to 62.4 ps.
+The partition passes its whole sign-off (run part-5-eco).
 
-Open, each with its figure in signoff/pending: at the top, slew on the hops
-over the partitions, port skew and the output hold that follows from it,
-the shift-mode hold on reg_rst_n into the clk side, and IR drop. Of the
-own checks on the routed databases, the scan flush, the four-state reset
-check and the layout report pass; flat timing and the bus plan fail (see
+Open, each with its figure in signoff/pending: at the top, slew on hops
+between channel stations, port skew at one credit register and the func
+hold behind it, and the shift-mode hold on reg_rst_n into the clk side.
+Of the own checks on the routed databases, the layout report, the scan
+enable trace, the scan flush, the four-state reset check and the bus plan
+pass; flat timing fails on the same holds (see
 runs/flat-timing-and-bus-plan.rst).
+
+The flow as committed goes further than run top-11: routing obstructions
+in the edge strips beyond the partitions against the slew misses, and
+buffers in front of early port registers' clock pins against the port
+skew. Their run is recorded in runs/mdx_top-route.rst once it is done.
 
 ## Known weaknesses
 
@@ -117,12 +121,15 @@ runs/flat-timing-and-bus-plan.rst).
   hops did not help on the global routes. Meeting 0.32 ns needs repeater
   sites inside the partitions under the lanes, or stations less than
   about 150 um apart.
-- The top's clock chains are balanced to the mean arrival of all registers
-  below them, gated and ungated, so the ungated east port register ends
-  180 ps before the mean of the port registers.
-- The top's IR drop is 3.74% against 2% with 60% of M8 and M9 and bumps
-  43.2 um apart per rail. Where along the path from the bumps to the
-  partitions' M5 pins the drop arises has not been measured.
+- The top's clock chains set each register group's mean arrival, and a
+  leaf of a chain's tree can still come early: u_gather.u_credit_s1 was
+  62 ps before the port registers' mean in run top-11. The flow now adds
+  buffers in front of such a register's clock pin in the last balance
+  round, measured on global routes, not on the detailed routes.
+- The top's IR drop meets 2% only since run top-11 added an M6 pair at
+  the middle of the partitions' M5 pins; on PSM with the M5 straps'
+  resistance set to zero the drop was 1.69%, so the M5 straps over the
+  channels carry most of what remains.
 - The partition meets the clock slew limit by 0.1 ps (59.9 ps against 60 at
   TT) only after its ECO swapped 23 clock buffers to SLVT; its setup margin
   after the ECO is 13 ps. The flow itself leaves both to the ECO.
@@ -133,10 +140,10 @@ runs/flat-timing-and-bus-plan.rst).
   clk side of the register port too. Sign-off wants that crossing bounded
   by at most 943 ps and the input delay at least 5 ns, so neither a false
   path nor a bound can stand, and the flow cannot repair its hold at the
-  func period. Sign-off of run top-10 gives -641 ps of hold there.
+  func period. Sign-off of run top-11 gives -503 ps of hold there.
 - Scan flush simulation is zero-delay and two-state; shift timing is left to
   the shift mode of sign-off.
-- Flat timing reads the top's SDC, whose scan false path names the
-  partitions' scan_in pins. In the flat view those are hierarchical pins,
-  which OpenSTA ignores, so the flat run times scan_in into the partitions
-  in func.
+- The func scan false paths rest on scan_en reaching every scan
+  flip-flop and partition through buffers alone; scripts/check_scan_enable.tcl
+  traces that on the routed databases (make scan-enable), but it proves
+  nothing about scan_en's timing, which the shift mode times.
