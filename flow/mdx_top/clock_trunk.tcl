@@ -477,16 +477,28 @@ proc trunk::balance_apply { changes } {
   return $changed
 }
 
-# Registers of the chains on port paths: data pins in the fanout of a data
-# input, or clock pins among the start points of an output
+# Registers of the chains on port paths: in the fanout of a data input, or
+# in the fanin of a data output; the scan and test ports and the
+# asynchronous resets aside
 proc trunk::port_register_pins { } {
   variable chains
-  set registers {}
-  foreach pin [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
-    dict set registers [get_full_name [get_property $pin instance]] 1
+  set test_ports {scan_en test_mode scan_in scan_out rst_n reg_rst_n}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { [lsearch -exact $test_ports [regsub {\[.*} [get_full_name $port] {}]] < 0 } {
+      lappend inputs $port
+    }
   }
-  foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    dict set registers [get_full_name [get_property $pin instance]] 1
+  set outputs {}
+  foreach port [all_outputs] {
+    if { [lsearch -exact $test_ports [regsub {\[.*} [get_full_name $port] {}]] < 0 } {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach inst [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+    dict set registers [[sta::sta_to_db_inst $inst] getName] 1
   }
   set pins {}
   dict for {key chain} $chains {
@@ -496,6 +508,8 @@ proc trunk::port_register_pins { } {
       }
     }
   }
+  utl::info FLW 980 "trunk: [llength $inputs] data inputs, [llength $outputs] data outputs,\
+    [dict size $registers] cells on their paths, [llength $pins] of them registers below the chains"
   return $pins
 }
 
@@ -504,15 +518,17 @@ proc trunk::port_register_pins { } {
 # ps) of their mean arrival at every corner. The chains set each group's
 # mean; within a chain's tree one leaf can still come early (u_gather's
 # credit register, 62 ps before the mean at SS, run top-11). A register
-# more than TRIM_PS before the mean gets buffers of its own in front of its
-# clock pin, one for about each TRIM_STAGE_PS; a late one is reported only.
+# more than trim_ps before the mean gets buffers of its own in front of its
+# clock pin, one for about each trim_stage_ps; a late one is reported only.
+# One delay buffer in front of one clock pin added 28 to 29 ps at SS on
+# placement parasitics (a trial with the stand-in partition views).
 # Measures on the parasitics already estimated. Returns the buffers added.
-proc trunk::trim_ports { } {
+proc trunk::trim_ports { { trim_ps 20.0 } { trim_stage_ps 28.0 } } {
   variable delay_buffer
-  set trim_ps 20.0
-  set trim_stage_ps 25.0
   set block [ord::get_db_block]
   recover_chains
+  source /opt/signoff/sdc.tcl
+  sta::worst_slack_cmd max
   set pins [port_register_pins]
   if { [llength $pins] == 0 } {
     utl::error FLW 976 "trunk: no port register below the chains"
