@@ -190,6 +190,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0
      -
      - mdx_top-route
+   * - part-6
+     - mdx_part (committed flow rebuilt from the sources)
+     - GDS
+     - +11.9 (sign-off, func)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     -
+     - mdx_part-route
 
 Cell counts at the first synthesis
 ----------------------------------

@@ -265,3 +265,48 @@ were written one corner a session (mean register arrival 252.8 ps at SS,
 Every other check passed as for run part-5. The clock slew passes by 0.1 ps,
 so the next partition run should build its leaves with more margin rather
 than rely on the ECO.
+
+
+Run part-6: the committed partition flow rebuilt from the sources
+-----------------------------------------------------------------
+
+The partition was rebuilt from a clean build folder with the committed
+flow (``make mdx_part-finish mdx_part-eco mdx_part-views``, eight
+threads, 99 minutes). Since run part-5-eco, the shared scan stitching
+(flow/common/scan.tcl) had gained the top's scan_in port buffers, so the
+partition's netlist and every stage after it differ from part-5-eco's.
+
+Detailed routing reached 0 violations::
+
+   [INFO DRT-0199]   Number of violations = 16407.
+   [INFO DRT-0199]   Number of violations = 2037.
+   [INFO DRT-0199]   Number of violations = 1457.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO swapped 23 clock buffers and 5 cells of the worst setup path to
+SLVT (``eco: 28 cells swapped, no cell moved or added``). The full
+sign-off in both modes ended::
+
+   SIGNOFF FAIL mdx_part (not signed off): 26 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  clocks       8 of 10 items passed, 483 s
+           fail slew/func/TT: 84.815 ps (at most 60), u_fft.u_stage1.g_ram.u_delay.write_data[12]$_DFF_P_/CLK; 11 of 6717 pins over
+           fail slew/shift/TT: 84.815 ps (at most 60), u_fft.u_stage1.g_ram.u_delay.write_data[12]$_DFF_P_/CLK; 11 of 6717 pins over
+
+Its figures: setup +11.9 ps at SS, hold +2.1 ps, port skew 13.5 ps,
+clock skew 45.9 ps, IR drop 0.71%, power 59.3 mW, DRC, LVS and routing
+clean, gate-level runs 16 of 16.
+
+Diagnosis. The slew miss is one leaf net, clknet_leaf_0_u_fft.pipe_clk:
+24 sinks in a box of 17 by 17 um, driven by an SLVT BUFx8 with 38 ps of
+slew at its output (TT), and 89 ps at the far sinks. Its route is on M2
+(110 segments), M3 (38) and M1 only: global routing keeps the clock layer
+range (M4 and M5) for the tree's inner nets and routes leaf nets on the
+signal layers, and this one goes from its driver at (94, 19) north to
+y = 30 and back south to the write_data registers at y = 8 to 11, about
+60 um of thin wire. A threshold swap cannot help a wire. The fix belongs
+before routing: a smaller cluster diameter for leaves near the memories,
+or leaf nets held to M3 and above. It was not run in this session,
+because the top's run had started from this partition's views.
