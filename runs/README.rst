@@ -200,6 +200,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0
      -
      - mdx_part-route
+   * - top-12
+     - mdx_top (edge strips obstructed, port register trim, views of part-6)
+     - GDS
+     - +49.1 (sign-off, func)
+     - 0
+     - -524 (sign-off, shift reset)
+     - 0
+     - 0
+     - 17,783 (placed cells)
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

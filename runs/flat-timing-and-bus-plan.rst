@@ -390,3 +390,31 @@ figures are those read from the check's log at the time.
   -12.09 ps from u_gather.u_credit_s1 to u_credit_s2, as at sign-off;
   shift slow hold -503.0 ps and shift fast -336.85 ps on reg_rst_n into
   the register port's clk side, as at sign-off.
+
+Own checks on runs top-12 and part-6
+------------------------------------
+
+``make`` layout-report, scan-enable, scan-flush-part, scan-flush-top,
+flat-timing, bus-plan and xprop ran on the routed databases of runs
+top-12 and part-6 (the ECO's database).
+
+- Layout report: passed. SLVT 12.2% in the partition and 2.7% at the
+  top; channels 9.972 um. clk reaches the partition's 6,723 registers
+  between 302.1 and 348.0 ps at SS (mean 318.2 ps), and the top's 3,992
+  between 310.6 and 660.7 ps (mean 620.6 ps).
+- Scan enable: passed at both levels.
+- Scan flush: passed at both levels (partition chain 3: 1,680 flip-flops).
+- Four-state reset check: passed at both levels.
+- Bus plan: ``bus_plan: PASS, every segment at least 94.3 ps``.
+- Flat timing failed in shift only (build/flat/timing/summary.txt)::
+
+     mode   corner   setup_ps     tns_ps    hold_ps      into_ps       out_ps   between_ps
+     func   slow       17.04       0.00      21.15        192.3        464.2         none
+     func   fast      271.53       0.00       1.26        548.5        667.6         none
+     shift  slow      743.19       0.00    -524.33       4527.6       4563.1       9291.3
+     shift  fast      844.56       0.00    -348.84       4704.3       4726.5       9542.9
+
+  The shift misses are reg_rst_n into the register port's clk side, as at
+  sign-off. In the flat view the func hold at FF is met (+1.26 ps) where
+  the top's sign-off, with the partitions as views, has -1.6 ps at the
+  west input registers.

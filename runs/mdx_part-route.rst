@@ -301,12 +301,13 @@ clean, gate-level runs 16 of 16.
 
 Diagnosis. The slew miss is one leaf net, clknet_leaf_0_u_fft.pipe_clk:
 24 sinks in a box of 17 by 17 um, driven by an SLVT BUFx8 with 38 ps of
-slew at its output (TT), and 89 ps at the far sinks. Its route is on M2
-(110 segments), M3 (38) and M1 only: global routing keeps the clock layer
-range (M4 and M5) for the tree's inner nets and routes leaf nets on the
-signal layers, and this one goes from its driver at (94, 19) north to
+slew at its output and 89 ps at the far sinks (OpenSTA on the flow's
+default libraries and the routed SPEF; sign-off gives 84.8 ps at TT). Its route is on M2
+(110 segments), M3 (38) and M1 only, although the flow sets the clock
+layers to M4 and M5 (why global routing left this net on the signal
+layers was not looked into), and it goes from its driver at (94, 19) north to
 y = 30 and back south to the write_data registers at y = 8 to 11, about
 60 um of thin wire. A threshold swap cannot help a wire. The fix belongs
 before routing: a smaller cluster diameter for leaves near the memories,
-or leaf nets held to M3 and above. It was not run in this session,
-because the top's run had started from this partition's views.
+or leaf nets held to M3 and above. It was not run: the top's run had
+already started from this partition's views.

@@ -449,3 +449,123 @@ from the next run.
 
 The shift-mode hold on reg_rst_n stays, for the reason given with the
 flow's constraints above.
+
+
+Run top-12: edge strips obstructed, early port registers held back
+------------------------------------------------------------------
+
+The top was rebuilt from a clean build folder with the committed flow, on
+the views of run part-6 (``make mdx_top-cts mdx_top-grt mdx_top-route
+mdx_top-finish``; four threads, six for routing; 152 minutes, of which
+detailed routing took 91). Changes from run top-11:
+
+- Routing obstructions on M1 to M5 in the edge strips beyond the
+  partitions (TOP_EDGE_BLOCKAGE = 1), against the M2 hops of run top-11.
+- In the last balance round, port registers more than 20 ps before the
+  port registers' mean get a delay buffer of their own in front of their
+  clock pin (trunk::trim_ports)::
+
+     [INFO FLW-0980] trunk: 301 data inputs, 292 data outputs, 594 cells on their paths, 560 of them registers below the chains
+     [INFO FLW-0977] trunk: 560 port registers at 645.7 ps mean, 620.5 to 672.0 ps
+     [INFO FLW-0967] clock_balance: 1 chains changed, 10 trim buffers added
+
+  The ten were east zone output registers and u_sequencer.in_ready, 20
+  to 25 ps early; 193 west zone registers were 21 to 23 ps late and were
+  left as they were.
+
+Global routing had no overflow. Repair on the global routes found 757
+slew violations in its first pass (1,253 repeaters, 203 moved to a row)
+and 35 in its second (38 repeaters); two stayed, wire4434/A at 481 ps
+and wire4635/A at 346 ps, each the far end of a hop that its repeater
+did not split near the driver. Setup after repair on the global routes
+was -21.0 ps (13 endpoints, status registers of u_reg_file) and hold
++6.9 ps. Detailed routing reached 0 violations::
+
+   [INFO DRT-0199]   Number of violations = 6279.
+   [INFO DRT-0199]   Number of violations = 1001.
+   [INFO DRT-0199]   Number of violations = 876.
+   [INFO DRT-0199]   Number of violations = 93.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. image:: mdx_top-routed.png
+
+The routed top of run top-12 from its GDS, with the partitions' layout
+merged (scripts/routed_png.py).
+
+The full sign-off in both modes, with the tool's lines for what failed::
+
+   OPEN  electrical   7 of 13 items passed, 60 s
+           fail slew/func/SS: 107 pins over; worst u_broadcast.u_bc_q2_s2.ctrl_out[2]$_DFF_P_/D 0.5656 ns (at most 0.32)
+           fail slew/func/TT: 75 pins over; worst u_broadcast.u_bc_q2_s2.ctrl_out[2]$_DFF_P_/D 0.5084 ns (at most 0.32)
+           fail slew/func/FF: 65 pins over; worst u_broadcast.u_bc_q2_s2.ctrl_out[2]$_DFF_P_/D 0.4777 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed, 61 s
+           fail hold/func/FF: -0.001596 ns (at least 0), in_data[255] to u_scatter.u_west.data_out[255]$_DFF_P_/D; 2 of 5062 endpoints miss
+           fail hold/shift/SS: -0.52433 ns (at least 0), reg_rst_n to u_reg_port.u_clk_rst_sync.stage1$_DFF_P_/D; 38 of 9116 endpoints miss
+           fail hold/shift/TT: -0.40834 ns (at least 0), reg_rst_n to u_reg_port.u_clk_rst_sync.stage1$_DFF_P_/D; 38 of 9116 endpoints miss
+           fail hold/shift/FF: -0.34884 ns (at least 0), reg_rst_n to u_reg_port.u_clk_rst_sync.stage1$_DFF_P_/D; 40 of 9116 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 181 s
+           fail pending/*: nothing fails under the pending row mdx_top:clocks: remove the row
+
+(the shift slew lines repeat the func ones). The clocks check failed only
+on its stale pending row: every clock item passed, port skew included.
+The row is removed.
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mdx_part: build/signoff/mdx_part/report.json says FAIL
+   SIGNOFF FAIL mdx_top (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check fails because run part-6 of the partition fails its
+clock slew (runs/mdx_part-route.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top-11
+     - Run top-12
+   * - Slew at SS (limit 0.32 ns)
+     - 172 pins, up to 0.74 ns
+     - 107 pins, up to 0.57 ns (TT 75, FF 65)
+   * - Setup at SS
+     - +47.6 ps
+     - +49.1 ps (TT +196.6, FF +276.3)
+   * - Hold in func
+     - -12.1 ps at FF, -4.0 ps at TT
+     - -1.6 ps at FF (2 endpoints), +8.2 ps at TT, +23.7 ps at SS
+   * - Hold in shift
+     - -503 ps at SS
+     - -524 ps at SS, -408 TT, -349 FF on reg_rst_n
+   * - Port skew (limit 47 ps)
+     - 62.4 ps at SS
+     - 38.9 ps: met
+   * - Clock slew at TT (limit 60 ps)
+     - met
+     - 46.4 ps: met
+   * - IR drop (limit 2%)
+     - met
+     - 1.68% (11.8 mV): met
+   * - Power
+     - 488.1 mW
+     - 488.3 mW
+   * - DRC, LVS, routing
+     - clean
+     - clean (DRC 0 on the 414 windows the deck ran; 40 minutes)
+
+Diagnosis and plan. The remaining slew misses are the hops between
+channel stations over the partitions, 215 um from an INVx4 to the next
+station with no row in between (u_broadcast.u_bc_q2_s1 to u_bc_q2_s2 at
+0.57 ns); the edge-strip obstructions took out the M2 detours but not
+these. Meeting 0.32 ns needs repeater sites inside the partitions under
+the lanes, or stations less than about 150 um apart, as before. The func
+hold miss of 1.6 ps at FF is the west input registers from in_data, which
+the chain balance leaves 21 to 23 ps after the port registers' mean; the
+trim only holds back early registers, so the west zone chain needs one
+delay stage less, or the input a hold buffer. The shift-mode hold on
+reg_rst_n stays, for the reason given with the flow's constraints above.
+
+Own checks on runs top-12 and part-6 (``make`` targets of flow/checks.mk,
+log build/logs/own_checks_top12.log): layout report, scan enable, scan
+flush at both levels, four-state reset check and bus plan pass; flat
+timing fails in shift only (runs/flat-timing-and-bus-plan.rst).
