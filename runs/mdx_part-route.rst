@@ -311,3 +311,11 @@ y = 30 and back south to the write_data registers at y = 8 to 11, about
 before routing: a smaller cluster diameter for leaves near the memories,
 or leaf nets held to M3 and above. It was not run: the top's run had
 already started from this partition's views.
+
+With the pending row for that miss in signoff/pending, the full sign-off
+of run part-6 was run again (14 jobs, no new record) and ended::
+
+   SIGNOFF OPEN mdx_part (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's sign-off of run top-12 had read the first report, so its levels
+check failed; it was not run again.
