@@ -5,7 +5,7 @@ include flow/common/dont_use.mk
 
 # Runs repeat exactly only at one thread count
 MDX_TOP_CORES ?= 4
-MDX_TOP_ROUTE_CORES ?= 6
+MDX_TOP_ROUTE_CORES ?= 8
 MDX_TOP_WORK ?= $(CURDIR)/build/flow_top
 MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/config.mk \
@@ -38,18 +38,22 @@ mdx_top-cts:
 	$(MDX_TOP_ORFS) cts
 
 # Global routing by the top's own step (flow/mdx_top/global_route.tcl),
-# after two rounds of clock balance on the global routes, the second with
-# the port registers' trim (flow/mdx_top/clock_balance.tcl)
+# after three rounds of clock balance on the global routes: two that change
+# the chains, and one that trims the port registers
+# (flow/mdx_top/clock_balance.tcl)
 mdx_top-grt:
-	rm -f $(MDX_TOP_RESULTS)/5_0_balance1.odb $(MDX_TOP_RESULTS)/5_0_balance2.odb
+	rm -f $(MDX_TOP_RESULTS)/5_0_balance1.odb $(MDX_TOP_RESULTS)/5_0_balance2.odb $(MDX_TOP_RESULTS)/5_0_balance3.odb
 	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance1 \
 	  BALANCE_IN=4_cts.odb BALANCE_OUT=5_0_balance1.odb run
 	test -f $(MDX_TOP_RESULTS)/5_0_balance1.odb
 	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance2 \
-	  BALANCE_IN=5_0_balance1.odb BALANCE_OUT=5_0_balance2.odb BALANCE_TRIM=1 run
+	  BALANCE_IN=5_0_balance1.odb BALANCE_OUT=5_0_balance2.odb run
 	test -f $(MDX_TOP_RESULTS)/5_0_balance2.odb
+	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_0_balance3 \
+	  BALANCE_IN=5_0_balance2.odb BALANCE_OUT=5_0_balance3.odb BALANCE_TRIM=1 run
+	test -f $(MDX_TOP_RESULTS)/5_0_balance3.odb
 	$(MDX_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/mdx_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
-	  GRT_IN=5_0_balance2.odb run
+	  GRT_IN=5_0_balance3.odb run
 	test -f $(MDX_TOP_RESULTS)/5_1_grt.odb
 
 mdx_top-route:

@@ -168,7 +168,144 @@ proc mdx_cts_hang_macros { } {
   global_connect
 }
 
+# Does the straight line from (x0, y0) to (x1, y1) cross the box?
+# (Liang-Barsky clipping of the segment against the box)
+proc mdx_segment_crosses { x0 y0 x1 y1 box } {
+  lassign $box bx0 by0 bx1 by1
+  set t0 0.0
+  set t1 1.0
+  set dx [expr { double($x1 - $x0) }]
+  set dy [expr { double($y1 - $y0) }]
+  foreach {p q} [list [expr { -$dx }] [expr { $x0 - $bx0 }] $dx [expr { $bx1 - $x0 }] \
+    [expr { -$dy }] [expr { $y0 - $by0 }] $dy [expr { $by1 - $y0 }]] {
+    if { $p == 0 } {
+      if { $q < 0 } {
+        return 0
+      }
+      continue
+    }
+    set r [expr { $q / $p }]
+    if { $p < 0 } {
+      set t0 [expr { max($t0, $r) }]
+    } else {
+      set t1 [expr { min($t1, $r) }]
+    }
+    if { $t0 > $t1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Leaf nets that reach round a macro
+# The tree builder clusters sinks by distance alone and can put registers on
+# both sides of a RAM on one leaf. Leaf nets route on the signal layers
+# (global routing holds only the clock nets above the leaves to the clock
+# layers), which the RAMs block, so such a leaf goes round the RAM: 60 um of
+# M2 and M3 and 85 ps of slew at TT on clknet_leaf_0_u_fft.pipe_clk (run
+# part-6), against the 60 ps limit. Each register whose straight line from
+# its leaf buffer crosses a macro moves to a new buffer of
+# the same cell, placed at those registers' centre and fed from the net
+# above the leaf buffer, which the router holds to the clock layers.
+proc mdx_cts_split_leaves { } {
+  set halo 0
+  set boxes {}
+  foreach inst [[mdx_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+        [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
+  set split 0
+  set moved 0
+  foreach net [[mdx_block] getNets] {
+    if { ![string match clknet* [$net getName]] } {
+      continue
+    }
+    set driver [mdx_net_driver $net]
+    if { $driver == "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set dbox [$driver getBBox]
+    set dx [expr { ([$dbox xMin] + [$dbox xMax]) / 2 }]
+    set dy [expr { ([$dbox yMin] + [$dbox yMax]) / 2 }]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set box [$inst getBBox]
+      set sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      foreach macro $boxes {
+        if { [mdx_segment_crosses $dx $dy $sx $sy $macro] } {
+          lappend far [list $iterm $sx $sy]
+          break
+        }
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set master [$driver getMaster]
+    set name [mdx_free_name clkbuf_split_$split]
+    set buffer [odb::dbInst_create [mdx_block] $master $name]
+    set out [odb::dbNet_create [mdx_block] [mdx_free_net_name clknet_split_$split]]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $out
+    set cx 0
+    set cy 0
+    foreach entry $far {
+      lassign $entry iterm sx sy
+      $iterm connect $out
+      set cx [expr { $cx + $sx }]
+      set cy [expr { $cy + $sy }]
+    }
+    set cx [expr { $cx / [llength $far] - [$master getWidth] / 2 }]
+    set cy [expr { $cy / [llength $far] }]
+    $buffer setLocation [expr { int($cx) }] [expr { int($cy) }]
+    $buffer setPlacementStatus PLACED
+    puts "mdx_cts: [llength $far] registers of [$net getName] across a macro moved to $name\
+      at ([format %.2f [expr { $cx / 1000.0 }]], [format %.2f [expr { $cy / 1000.0 }]])"
+    incr split
+    incr moved [llength $far]
+  }
+  puts "mdx_cts: $split leaf nets split round macros, $moved registers moved"
+  return $split
+}
+
+proc mdx_free_name { stem } {
+  set name $stem
+  set n 0
+  while { [[mdx_block] findInst $name] != "NULL" } {
+    set name ${stem}_[incr n]
+  }
+  return $name
+}
+
+proc mdx_free_net_name { stem } {
+  set name $stem
+  set n 0
+  while { [[mdx_block] findNet $name] != "NULL" } {
+    set name ${stem}_[incr n]
+  }
+  return $name
+}
+
+proc dbu_um { value } {
+  return [expr { round($value * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
 proc mdx_cts_finish { } {
+  if { [info exists ::env(CTS_SPLIT_LEAVES)] && $::env(CTS_SPLIT_LEAVES) } {
+    mdx_cts_split_leaves
+  }
   mdx_cts_hang_macros
   # The port budgets follow the tree: read the constraints again.
   set ::clock_tree_built 1

@@ -63,6 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
+# Registers across a RAM from their leaf buffer get a leaf buffer of their
+# own (flow/common/clock_tree.tcl): on from run part-7
+export CTS_SPLIT_LEAVES = 1
 
 # Routing
 export SKIP_REPORT_METRICS ?= 0

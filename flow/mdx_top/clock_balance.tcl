@@ -3,8 +3,8 @@
 # Runs in the flow's environment (make run RUN_SCRIPT=...) between the tree
 # and global routing, once a round. Routes the design globally, measures
 # each clock chain on the global routes, adds or takes out its delay stages
-# (flow/mdx_top/clock_trunk.tcl), in the last round holds back early port
-# registers, and writes the database without routes.
+# (flow/mdx_top/clock_trunk.tcl), or in the last round only holds back early
+# port registers, and writes the database without routes.
 # On placement parasitics the west zone's registers were balanced within 13
 # ps of their partitions, and came out 130 ps later than the east zone's
 # once routed (run top-10), because placement does not know on which layers
@@ -38,9 +38,16 @@ set part_latency [string trim [read $arrival_file]]
 close $arrival_file
 set changes [trunk::balance_plan $part_latency none]
 # In the last round (BALANCE_TRIM = 1), early port registers get buffers of
-# their own, measured on the same routes before any change
+# their own, and the chains stay as they are, since the trim is measured
+# against the port registers' mean on these routes: in a trial in which the
+# same round also took a stage out of the west zone's chain, 265 east zone
+# registers were trimmed against a mean that the change then moved.
 set trimmed 0
 if { [info exists ::env(BALANCE_TRIM)] && $::env(BALANCE_TRIM) } {
+  if { [dict size $changes] > 0 } {
+    utl::warn FLW 981 "clock_balance: [dict size $changes] chain changes planned in the trim round, not made"
+  }
+  set changes {}
   set trimmed [trunk::trim_ports]
 }
 set changed [trunk::balance_apply $changes]

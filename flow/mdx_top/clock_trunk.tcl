@@ -421,9 +421,12 @@ proc trunk::balance_plan { part_latency parasitics } {
       set stage_delay [expr { [arrival $stage/Y] - [arrival $stage/A] }]
     }
     # A change of one stage must leave the chain nearer its target than
-    # before, or the chain swings between two lengths
+    # before, or the chain swings between two lengths: so the chain is off
+    # by more than half a stage. (With 0.65 of a stage, the west zone's
+    # chain stayed 21.4 ps late at 35.8 ps a stage, and its input registers
+    # missed hold by 1.6 ps at FF, run top-12.)
     set change 0
-    if { abs($target - $actual) > 0.65 * $stage_delay } {
+    if { abs($target - $actual) > 0.5 * $stage_delay } {
       set change [expr { max(-8, min(8, round(($target - $actual) / $stage_delay))) }]
     }
     utl::info FLW 961 "trunk: chain $key registers at [format %.1f $actual] ps, partitions'\

@@ -82,6 +82,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # top's global routing step repairs instead, and moves such repeaters to
 # the nearest row first.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Longest wire that the repair on the global routes leaves without a
+# repeater (flow/mdx_top/global_route.tcl), from run top-13: below the 206
+# to 280 um of the hops that missed slew in run top-12, and near the 173 um
+# that the repair itself gives as the best repeater distance (RSZ-0065). A
+# trial at 120 um added 3,453 repeaters, moved 1,049 of them to a row, left
+# 26 slew violations on the global routes and took 42 minutes of repair.
+export TOP_MAX_WIRE_LENGTH ?= 160
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

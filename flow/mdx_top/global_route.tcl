@@ -43,6 +43,25 @@ trunk::balance_plan $part_latency none
 # two channels came back to the channel they started from, and the hop kept
 # its whole length (162 pins over the slew limit at sign-off, run top-10).
 # A second pass repairs the nets that a move has lengthened.
+# The estimate on the global routes gave the same slew at a wire's load as
+# at its driver: a 206 um hop on M6 along the spine from an INVx4 read
+# 0.185 ns at both (run top-12's global routes, read back from its guides),
+# against 0.277 ns at the driver and 0.566 ns at the load on the extracted
+# routes (u_broadcast.ctrl_s1[8], run top-12; 80 nets of 206 to
+# 280 um routed were over the 0.32 ns limit at sign-off). Repair therefore
+# also bounds the wire length (TOP_MAX_WIRE_LENGTH, um, flow/mdx_top/config.mk).
+proc grt_repair_design { } {
+  set args {-verbose}
+  if { [info exists ::env(TOP_MAX_WIRE_LENGTH)] && $::env(TOP_MAX_WIRE_LENGTH) > 0 } {
+    lappend args -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+  }
+  foreach {name option} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
+    if { [info exists ::env($name)] && $::env($name) != "" } {
+      lappend args $option $::env($name)
+    }
+  }
+  log_cmd repair_design {*}$args
+}
 set block [ord::get_db_block]
 set rows {}
 foreach row [$block getRows] {
@@ -120,7 +139,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
     dict set before [$inst getName] 1
   }
   global_route -start_incremental
-  repair_design_helper
+  grt_repair_design
   set moved 0
   set added {}
   foreach inst [$block getInsts] {
