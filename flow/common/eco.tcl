@@ -74,6 +74,52 @@ foreach net [$block getNets] {
 }
 puts "eco: $swapped clock buffers swapped to SLVT"
 
+# Speed up the drivers of data nets whose loads see a slow edge
+# Run part-7 missed the 0.32 ns limit by 2.2 ps at one pin (place7094/A at
+# SS); the repair before routing had no margin for the routed wire. The
+# driver gets the SLVT flavour, unless that leaves its output short of hold.
+set data_swapped 0
+if { [info exists ::env(ECO_DATA_SLEW_PS)] } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if { $pin != "NULL" } {
+          set worst [expr { max($worst, [get_property $pin slew_max]) }]
+        }
+      }
+    }
+    if { $driver == "" || $worst < $::env(ECO_DATA_SLEW_PS) } {
+      continue
+    }
+    set inst [$driver getInst]
+    set old [$inst getMaster]
+    set fast [eco_flavour $old SL]
+    if { $fast == "NULL" || $fast == $old } {
+      puts "eco: [$inst getName] [$old getName] has no faster flavour, [format %.1f $worst] ps at its loads"
+      continue
+    }
+    $inst swapMaster $fast
+    set out [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+    set hold [get_property $out slack_min]
+    if { $hold < 0 } {
+      $inst swapMaster $old
+      puts "eco: [$inst getName] kept as [$old getName]: hold [format %.1f $hold] ps as SLVT"
+      continue
+    }
+    puts "eco: [$inst getName] [$old getName] to [$fast getName], [format %.1f $worst] ps at its loads"
+    incr data_swapped
+  }
+}
+puts "eco: $data_swapped data net drivers swapped to SLVT"
+
 # Repair setup by threshold swaps along the worst path
 # The resizer's own swap move stops on a routed database without global
 # routes (a crash in the router's callback), so each round swaps every
