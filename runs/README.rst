@@ -210,6 +210,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0
      - 17,783 (placed cells)
      - mdx_top-route
+   * - part-7
+     - mdx_part (from CTS, leaves split round the RAMs)
+     - GDS
+     - +13.6 (sign-off, func)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     -
+     - mdx_part-route
 
 Cell counts at the first synthesis
 ----------------------------------

@@ -319,3 +319,83 @@ of run part-6 was run again (14 jobs, no new record) and ended::
 
 The top's sign-off of run top-12 had read the first report, so its levels
 check failed; it was not run again.
+
+
+Run part-7: leaves split round the RAMs
+---------------------------------------
+
+The partition flow was run again from the clock tree on the placement of
+run part-6 (``make mdx_part-cts mdx_part-grt mdx_part-route mdx_part-finish
+mdx_part-eco mdx_part-views``, eight threads, 90 minutes). The only change
+is CTS_SPLIT_LEAVES = 1 (flow/common/clock_tree.tcl): a register whose
+straight line from its leaf buffer crosses a macro moves to a leaf buffer of
+its own, fed from the net above the leaf. Global routing holds only the
+clock nets above the leaves to the clock layers M4 and M5; the leaves route
+on the signal layers, which the RAMs block, so in run part-6 the leaf
+clknet_leaf_0_u_fft.pipe_clk went round the first FFT stage's delay memory
+(its driver at x = 94 um, east of the memory at x = 82.7 to 91.1 um, and 11
+of its 24 registers west of it)::
+
+   mdx_cts: 11 registers of clknet_leaf_0_u_fft.pipe_clk across a macro moved to clkbuf_split_0 at (78.88, 13.76)
+   mdx_cts: 6 leaf nets split round macros, 24 registers moved
+
+Detailed routing reached 0 violations (16,272, 2,022, 1,300, 41, 12, 12,
+0). The ECO swapped 25 clock buffers and 15 cells of the worst setup paths
+to SLVT (``eco: 40 cells swapped, no cell moved or added``). Full sign-off
+in both modes (``signoff run signoff/mdx_part.toml -j 8 --record``)::
+
+   SIGNOFF FAIL mdx_part (not signed off): 26 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  electrical   11 of 13 items passed, 115 s
+           fail slew/func/SS: 1 pins over; worst place7094/A 0.3222 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst place7094/A 0.3222 ns (at most 0.32)
+   PASS  clocks       10 of 10 items passed, 311 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off report)
+     - Run part-6
+     - Run part-7
+   * - Clock slew (limit 60 ps at TT)
+     - 84.8 ps, 11 pins over
+     - 38.9 ps
+   * - Setup at SS, func
+     - +11.9 ps
+     - +13.6 ps
+   * - Hold, worst corner
+     - +2.1 ps
+     - +0.9 ps (FF)
+   * - Port skew / clock skew
+     - 13.5 / 45.9 ps
+     - 13.4 / 62.2 ps
+   * - IR drop (limit 1%)
+     - 0.71%
+     - 0.71%
+   * - Power, workload at TT
+     - 59.3 mW
+     - 59.4 mW
+   * - Data slew (limit 0.32 ns at SS)
+     - met
+     - 0.3222 ns on 1 pin
+
+Diagnosis. The clock slew miss is gone. The new miss is one data pin,
+place7094/A, whose driver _66666_ (AO21x1, RVT) was sized before routing
+with no margin for its routed wire. A trial of the routed-database ECO on a
+copy of this run's database, with ECO_DATA_SLEW_PS = 300 (data net drivers
+whose loads pass 300 ps at SS go to SLVT when hold at their output stays
+met), swapped _66328_ and _66666_ and the flow's final report then gave max
+slew slack +27.0 ps and setup +13.6 ps. It was not used here, because the
+top was already being built on this run's views; it is committed unset and
+is for the next partition run. In that trial the timing reported inside the
+ECO session after the swaps read -1176 ps of setup, against +13.6 ps in the
+final report of the same database; the cause was not looked into, so the
+ECO's in-session figures after a data swap are not to be trusted until it is.
+
+With a pending row for the slew pin, the full sign-off was run again (no
+record) and ended::
+
+   SIGNOFF OPEN mdx_part (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. image:: mdx_part-routed.png
+
+The routed partition of run part-7 from its GDS (scripts/routed_png.py).
