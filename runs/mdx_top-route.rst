@@ -569,3 +569,71 @@ Own checks on runs top-12 and part-6 (``make`` targets of flow/checks.mk,
 log build/logs/own_checks_top12.log): layout report, scan enable, scan
 flush at both levels, four-state reset check and bus plan pass; flat
 timing fails in shift only (runs/flat-timing-and-bus-plan.rst).
+
+
+Run top-13: wire length bound in repair, chains within half a stage, on part-7's views
+-------------------------------------------------------------------------------------
+
+The top was rebuilt from the sources on the views of run part-7 (``make
+mdx_top-cts mdx_top-grt mdx_top-route mdx_top-finish``; four threads,
+eight for routing; 125 minutes, of which detailed routing took 43).
+Changes from run top-12:
+
+- Repair on the global routes bounds the wire length at 160 um
+  (TOP_MAX_WIRE_LENGTH). On run top-12's global routes, read back from its
+  guides, the estimate gave a 206 um hop on M6 from an INVx4 the same
+  slew at its load as at its driver (0.185 ns), against 0.277 ns at the
+  driver and 0.566 ns at the load on the extracted routes; the 80 nets
+  over the limit at sign-off were 206 to 280 um long as routed. A trial
+  at 120 um on run top-12's tree (own build folder, part-6's views) added
+  3,453 repeaters, moved 1,049 to a row, left 26 slew violations on the
+  global routes and took 42 minutes of repair, so 160 um was taken.
+- A chain changes by a stage once it is more than half a stage off its
+  target (0.65 before); three balance rounds, the last one only trims port
+  registers. In the trial the west zone's chain came out 25.7 ps late in
+  the round that also trimmed, and 265 east zone registers were trimmed
+  against a mean that the change then moved. Run top-13's trim round::
+
+     [INFO FLW-0961] trunk: chain w registers at 639.5 ps, partitions' at 636.6 ps, 35.8 ps a stage, 0 stages
+     [INFO FLW-0977] trunk: 560 port registers at 638.3 ps mean, 621.5 to 653.5 ps
+     [INFO FLW-0967] clock_balance: 0 chains changed, 0 trim buffers added
+
+Repair on the global routes::
+
+   [INFO RSZ-0038] Inserted 1873 buffers in 1176 nets.
+   [INFO FLW-0965] global_route: pass 1, 1873 repeaters, 602 moved to a row
+   [INFO RSZ-0038] Inserted 809 buffers in 804 nets.
+   [INFO FLW-0965] global_route: pass 2, 809 repeaters, 230 moved to a row
+   worst slack max 2.69        (after setup and hold repair)
+   worst slack min -8.41       (u_scatter.u_in_p0_s3.data_out[0]/SI; RSZ-0064)
+
+Global routing had no overflow. Detailed routing (eight threads) stopped at
+5 violations: 8,631, 1,479, 1,147, 36, 5, 5, 5, 5.
+All five are on net5811, where the router took a hop from the channel
+repeater wire5812 at (240.8, 198.2) um north into the edge strip, which is
+obstructed on M1 to M5, and west along it on M2 and M6 to (211.4, 218.9) um
+beside u_part1.
+
+.. image:: mdx_top-routed.png
+
+The routed top of run top-13 from its GDS, with the partitions merged
+(scripts/routed_png.py).
+
+Full sign-off in both modes (``signoff run signoff/mdx_top.toml -j 8
+--record``), lines as the tool gave them, shortened::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 29 pins over; worst wire5560/A 0.4112 ns (at most 0.32), wire4377/A 0.3969 ns (at most 0.32)
+           fail slew/func/TT: 8 pins over; worst wire5560/A 0.4014 ns (at most 0.32)
+           fail slew/func/FF: 8 pins over; worst wire5560/A 0.3984 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.049515 ns (at least 0), u_gather.u_out_p3_s3.ctrl_out[2]$_DFF_P_/QN to u_reg_file.out_sticky[3]$_SDFF_PN0_/D; 1 of 5068 endpoints miss
+           fail hold/func/FF: -0.005998 ns (at least 0), in_data[239] to u_scatter.u_west.data_out[239]$_DFF_P_/D; 3 of 5062 endpoints miss
+           fail hold/shift/SS: -0.59599 ns (at least 0), reg_rst_n to u_reg_port.u_clk_rst_sync.stage1$_DFF_P_/D; 39 of 9116 endpoints miss
+           fail hold/shift/TT: -0.46646 ns; fail hold/shift/FF: -0.39811 ns (same path)
+   PASS  clocks       16 of 16 items passed
+   FAIL  routing      5 of 9 items passed
+           fail rules/Metal_Spacing/M3, M4, M5 and Lef58SpacingEndOfLine/M5: net5811 at 211.45 218.96 um
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      16 of 16 items passed
