@@ -12,18 +12,18 @@ stations.
 
 ![Placed top (above) and one placed partition (below, same scale): partitions and RAMs dark grey, FFT blue, target store orange, output gather green, input scatter red, broadcast purple, canceller brown, tile buffer pink, rotator cyan, other logic light grey](runs/layout-placed.png)
 
-![Routed top, run top-12, from its GDS with the partitions merged](runs/mdx_top-routed.png)
+![Routed top, run top-13, from its GDS with the partitions merged](runs/mdx_top-routed.png)
 
-![Routed partition, run part-6: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
+![Routed partition, run part-7: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
 
 The design is **not signed off**. Both levels were rebuilt from the
 sources to GDS with the committed flow and fully signed off in both
-modes. The partition, run part-6, misses only clock slew on one leaf net
-(84.8 ps against 60 at TT, 11 pins); its earlier run part-5-eco, of the
-flow before the shared scan stitching changed, passed (SIGNOFF PASS). The
-top, run top-12, misses slew on 107 pins, hold in shift on reg_rst_n and
-1.6 ps of func hold at FF at two west input registers, and its levels
-check fails with the partition. The open items are listed below and in signoff/pending,
+modes. The partition, run part-7, misses only slew on one data pin (0.3222
+ns against 0.32 at SS); a trial of its ECO with data-driver swaps removed
+that. The top, run top-13, misses slew on 29 pins, setup by 49.5 ps on one
+path across the die, hold in shift on reg_rst_n and 6.0 ps of func hold at
+FF at three west input registers, and has 5 routing violations on one net
+in the north edge strip. The open items are listed below and in signoff/pending,
 each with its figure.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
@@ -34,25 +34,25 @@ test, and CI runs coverage at both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +11.9 ps at SS, hold +2.1 ps | part-6, runs/mdx_part-route.rst |
-| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup +49.1 ps at SS; hold -524 ps in shift on reg_rst_n into the clk side (38 endpoints), func hold -1.6 ps at FF from in_data[255] (2 endpoints) | top-12, runs/mdx_top-route.rst |
+| Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +13.6 ps at SS, hold +0.9 ps | part-7, runs/mdx_part-route.rst |
+| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup -49.5 ps at SS on 1 endpoint (u_reg_file.out_sticky[3]; +49.1 ps in top-12); hold -596 ps in shift on reg_rst_n into the clk side (39 endpoints), func hold -6.0 ps at FF from in_data[239] (3 endpoints) | top-13, runs/mdx_top-route.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); gate-level runs of the routed top pass 16 of 16 | top-9 sign-off |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-5 |
 | Top cells (synthesised) | 28,000 | 12,659 | top-9 |
-| Top global routing | no overflow | 0 (929 in top-7) | top-8 to top-12 |
+| Top global routing | no overflow | 0 (929 in top-7) | top-8 to top-13 |
 | SLVT share, partition | 28% | 12.2% routed (scripts/report_layout.tcl) | part-6 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
-| Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 84.8 ps on 11 pins: missed (59.9 ps in part-5-eco); port skew 13.5 ps | part-6 sign-off |
-| Clock, top | port registers within 47 ps | 38.9 ps: met (62.4 ps in top-11); clock slew 46.4 ps | top-12 sign-off |
+| Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-7 sign-off |
+| Clock, top | port registers within 47 ps | met, every clock item passes | top-13 sign-off |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst |
-| Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-6, top-12 |
-| Slew | 0.32 ns | partition met; top 107 pins up to 0.57 ns at SS: missed (172 in top-11) | part-6, top-12 |
-| Power, workload at TT | | partition 59.3 mW; top 488.3 mW (estimate: typical-only RAM views) | part-6, top-12 |
-| DRC, LVS, routing | clean | partition clean; top DRC, LVS and routing clean | part-6, top-12 |
+| Static IR drop | 1% partition, 2% top | partition 0.71%; top: ir check passes (1.68% in top-12) | part-7, top-13 |
+| Slew | 0.32 ns | partition 1 pin at 0.3222 ns; top 29 pins up to 0.411 ns at SS: missed (107 up to 0.57 ns in top-12) | part-7, top-13 |
+| Power, workload at TT | | partition 59.4 mW; top 488.3 mW (estimate: typical-only RAM views) | part-7, top-12 |
+| DRC, LVS, routing | clean | partition clean; top LVS clean, routing 5 violations on net5811 (DRC and routing clean in top-12) | part-7, top-13 |
 | Bus segment setup slack | 94.3 ps | every segment at least 94.3 ps: met (88.7 ps in top-10) | top-12, runs/flat-timing-and-bus-plan.rst |
-| Full sign-off | SIGNOFF PASS | partition FAIL (clock slew); top FAIL (slew, shift and func hold, levels) | part-6, top-12 |
+| Full sign-off | SIGNOFF PASS | partition OPEN (one slew pin, pending); top FAIL (routing; slew, setup, hold open) | part-7, top-13 |
 
 The RAMs have typical-only timing views, so every path through them and
 their power are estimates.
@@ -96,28 +96,32 @@ Build output goes to build/, which can be a link to a cache folder.
 
 ## Status
 
-Both levels were rebuilt from a clean build folder with the committed
-flow (runs part-6 and top-12). Closed at the top in run top-12: port skew
-(38.9 ps against 47; 62.4 ps in top-11), by a delay buffer in front of
-each early port register's clock pin, and the func hold behind it; the
-slew misses fell from 172 to 107 pins with routing obstructions in the
-edge strips beyond the partitions. IR drop (1.68%), setup (+49.1 ps),
-DRC, LVS and the bus plan are met.
+Run part-7 rebuilt the partition from its clock tree with leaf nets split
+round the RAMs: its clock slew fell from 84.8 to 38.9 ps and every clock
+item passes; one data pin misses slew by 2.2 ps (pending; the partition ECO
+with ECO_DATA_SLEW_PS set fixed it in a trial and is for the next run). Run
+top-13 rebuilt the top from the sources on part-7's views, with repair on
+the global routes bounding wire length at 160 um and the clock chains
+balanced to within half a stage: slew misses fell from 107 to 29 pins
+(worst 0.57 to 0.41 ns), every clock item passes, and IR drop, LVS and the
+gate-level runs pass.
 
-Open, each with its figure in signoff/pending: at the top, slew on hops
-between channel stations over the partitions, the shift-mode hold on
-reg_rst_n into the clk side, and 1.6 ps of func hold at FF at two west
-input registers; in the partition, clock slew on one leaf net. Of the own
-checks on the routed databases, the layout report, the scan enable trace,
-the scan flush, the four-state reset check and the bus plan pass; flat
-timing fails in shift on reg_rst_n (see runs/flat-timing-and-bus-plan.rst).
+Open, each with its figure in signoff/pending: at the top, slew on 29 pins
+(repeaters moved off the partitions to a row, and hops over the
+partitions), setup -49.5 ps on one path across the die into
+u_reg_file.out_sticky, func hold -6.0 ps at FF at three west input
+registers, the shift-mode hold on reg_rst_n into the clk side, and 5
+routing violations on one net in the north edge strip; in the partition,
+slew on one data pin. The own checks of run top-13 are in
+runs/flat-timing-and-bus-plan.rst.
 
 ## Known weaknesses
 
 - A hop between channel stations crosses a pair over a partition, where
   there is no row for a repeater, and some are 210 um of M6 with up to
-  100 um of M5 in the channels. Such hops reach up to 0.57 ns of slew at
-  SS in run top-12 (0.74 ns before the edge strips were obstructed). Repeaters that repair puts over a partition are moved to the nearest
+  100 um of M5 in the channels. Such hops reached up to 0.57 ns of slew at
+  SS in run top-12 (0.74 ns before the edge strips were obstructed; 0.41
+  ns in run top-13 with the wire length bound). Repeaters that repair puts over a partition are moved to the nearest
   row, which leaves the hop as long as before. A wide routing rule on the
   hops did not help on the global routes. Meeting 0.32 ns needs repeater
   sites inside the partitions under the lanes, or stations less than
@@ -131,14 +135,22 @@ timing fails in shift on reg_rst_n (see runs/flat-timing-and-bus-plan.rst).
   the middle of the partitions' M5 pins; on PSM with the M5 straps'
   resistance set to zero the drop was 1.69%, so the M5 straps over the
   channels carry most of what remains.
-- The partition's clock slew is left to its ECO, which can only swap
-  thresholds. A leaf net routed on M2 and M3 although the clock layers
-  are set to M4 and M5 (why global routing left it there was not looked
-  into), with a detour (run part-6: about 60 um, 84.8 ps at TT) is
-  beyond the ECO's reach. Run part-5-eco met the limit by 0.1 ps.
+- Global routing holds only the clock nets above the leaves to the clock
+  layers M4 and M5; the leaf nets route on the signal layers, which the
+  RAMs block. The flow splits a leaf whose registers lie across a RAM from
+  their buffer (run part-7: 6 leaves, 24 registers), judged by straight
+  lines, not by the routes.
 - The port register trim measures on global routes and only holds back
-  early registers; late ones (the west input registers, 21 to 23 ps late
-  in run top-12) are reported and left.
+  early registers; late ones are reported and left. The west input
+  registers still miss func hold at FF by 6.0 ps in run top-13.
+- The estimate on the global routes shows no slew growth along a wire
+  (read back from the guides of run top-12), so repair bounds wire length
+  instead; repeaters that land over a partition are moved to a row, which
+  lengthens their input wire (the worst slew pins of run top-13 are such
+  repeaters' inputs).
+- The routed-database ECO reported -1176 ps of setup inside its own session
+  after a data driver swap in a trial, against +13.6 ps in the final report
+  of the same database; the cause was not looked into.
 - A main reset in test mode while in_ready is 1 trips the sequencer's check
   that in_ready falls with the reset. The specification gives no reset order
   for test mode, and the bench clears ENABLE before that reset.
@@ -146,7 +158,7 @@ timing fails in shift on reg_rst_n (see runs/flat-timing-and-bus-plan.rst).
   clk side of the register port too. Sign-off wants that crossing bounded
   by at most 943 ps and the input delay at least 5 ns, so neither a false
   path nor a bound can stand, and the flow cannot repair its hold at the
-  func period. Sign-off of run top-12 gives -524 ps of hold there.
+  func period. Sign-off of run top-13 gives -596 ps of hold there (-524 ps in top-12).
 - Scan flush simulation is zero-delay and two-state; shift timing is left to
   the shift mode of sign-off.
 - The func scan false paths rest on scan_en reaching every scan
