@@ -418,3 +418,33 @@ top-12 and part-6 (the ECO's database).
   sign-off. In the flat view the func hold at FF is met (+1.26 ps) where
   the top's sign-off, with the partitions as views, has -1.6 ps at the
   west input registers.
+
+Own checks on runs top-13 and part-7
+------------------------------------
+
+``make own-checks`` (layout-report, scan-enable, scan-flush-part,
+scan-flush-top, flat-timing, bus-plan and xprop) ran on the routed
+databases of runs top-13 and part-7 (the ECO's database); log
+build/logs/own_checks_top13.log.
+
+- Layout report: passed. SLVT 12.3% in the partition and 2.3% at the
+  top; channels 9.972 um, spine 9.990 um. clk reaches the partition's
+  6,723 registers between 303.1 and 365.4 ps at SS (mean 319.1 ps), and
+  the top's 3,992 between 352.6 and 723.2 ps (mean 663.7 ps).
+- Scan enable: passed at both levels.
+- Scan flush: passed at both levels.
+- Bus plan: ``bus_plan: PASS, every segment at least 94.3 ps``.
+- Flat timing failed in func and shift (build/flat/timing/summary.txt)::
+
+     mode   corner   setup_ps     tns_ps    hold_ps      into_ps       out_ps   between_ps
+     func   slow      -49.51     -49.51      11.92        216.6        478.8         none
+     func   fast      241.00       0.00     -11.59        570.4        675.0         none
+     shift  slow      737.73       0.00    -595.99       4465.4       4523.8       9392.8
+     shift  fast      842.13       0.00    -398.11       4670.6       4695.2       9598.1
+
+  The func setup miss is the one path at sign-off, u_gather.u_out_p3_s3
+  to u_reg_file.out_sticky[3] across the die. The func hold miss at FF is
+  in_data[239] into u_scatter.u_west.data_out[239] (-11.6 ps; -6.0 ps at
+  sign-off with the partitions as views), then in_data[236] (-6.4 ps).
+  The shift misses are reg_rst_n into the register port's clk side, as at
+  sign-off. No path that crosses a partition's boundary misses.

@@ -41,7 +41,7 @@ test, and CI runs coverage at both levels.
 | Partition cells (synthesised) | 56,000 | 52,826 | part-5 |
 | Top cells (synthesised) | 28,000 | 12,659 | top-9 |
 | Top global routing | no overflow | 0 (929 in top-7) | top-8 to top-13 |
-| SLVT share, partition | 28% | 12.2% routed (scripts/report_layout.tcl) | part-6 |
+| SLVT share, partition | 28% | 12.3% routed (scripts/report_layout.tcl); top 2.3% | part-7, top-13 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
 | Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-7 sign-off |
 | Clock, top | port registers within 47 ps | met, every clock item passes | top-13 sign-off |
