@@ -434,6 +434,7 @@ build/logs/own_checks_top13.log.
 - Scan enable: passed at both levels.
 - Scan flush: passed at both levels.
 - Bus plan: ``bus_plan: PASS, every segment at least 94.3 ps``.
+- Four-state reset check: passed at both levels (``xprop: PASS``).
 - Flat timing failed in func and shift (build/flat/timing/summary.txt)::
 
      mode   corner   setup_ps     tns_ps    hold_ps      into_ps       out_ps   between_ps
