@@ -220,6 +220,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0
      -
      - mdx_part-route
+   * - top-13
+     - mdx_top (wire length bound 160 um, chains within half a stage, views of part-7)
+     - GDS
+     - -49.5 (sign-off, func)
+     - -0.05
+     - -596 (sign-off, shift reset)
+     - 0
+     - 5 (routing)
+     - 19,010 (placed cells)
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

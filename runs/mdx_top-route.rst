@@ -637,3 +637,28 @@ Full sign-off in both modes (``signoff run signoff/mdx_top.toml -j 8
    PASS  ir           2 of 2 items passed
    PASS  lvs          7 of 7 items passed
    PASS  gatesim      16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3248 s
+   OPEN  levels       0 of 1 items passed
+           fail mdx_part: build/signoff/mdx_part/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL mdx_top (not signed off): 25 passed; failed: routing; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the report: IR drop 1.68%, port skew 40.3 ps (limit 47),
+clock slew 39.9 ps, power 489.0 mW at TT on the workload (an estimate:
+typical-only RAM views).
+
+Diagnosis and plan. The wire length bound cut the slew misses from 107 to
+29 pins; the worst are now inputs of repeaters that the repair moved to a
+row from over a partition (wire5560/A at 0.41 ns), which lengthens the
+wire to them; repeater sites under the lanes inside the partitions, or
+closer stations, remain the fix for those. Setup fell from +49.1 to -49.5
+ps on one path, the sticky status from u_gather.u_out_p3_s3 in the east
+channel to u_reg_file across the die, through 12 repeaters of which two
+take 170 and 141 ps behind 38 and 27 fF; the added repeaters of the bound
+are the likely cause, not shown. The west input registers' hold at FF is
+-6.0 ps although their chain now sits 2.9 ps from its target: the hold
+repair on the global routes stopped at -8.4 ps on a scan input (RSZ-0064),
+so the next run needs a hold step on the routed database. The 5 routing
+violations are on one net that the router took into the obstructed north
+edge strip; the strips' obstructions should cover the via layers too. The
+shift-mode hold on reg_rst_n stays, for the reason given with the flow's
+constraints above.

@@ -44,15 +44,15 @@ test, and CI runs coverage at both levels.
 | SLVT share, partition | 28% | 12.3% routed (scripts/report_layout.tcl); top 2.3% | part-7, top-13 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
 | Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-7 sign-off |
-| Clock, top | port registers within 47 ps | met, every clock item passes | top-13 sign-off |
+| Clock, top | port registers within 47 ps | 40.3 ps: met; clock slew 39.9 ps | top-13 sign-off |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst |
-| Static IR drop | 1% partition, 2% top | partition 0.71%; top: ir check passes (1.68% in top-12) | part-7, top-13 |
+| Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-7, top-13 |
 | Slew | 0.32 ns | partition 1 pin at 0.3222 ns; top 29 pins up to 0.411 ns at SS: missed (107 up to 0.57 ns in top-12) | part-7, top-13 |
-| Power, workload at TT | | partition 59.4 mW; top 488.3 mW (estimate: typical-only RAM views) | part-7, top-12 |
-| DRC, LVS, routing | clean | partition clean; top LVS clean, routing 5 violations on net5811 (DRC and routing clean in top-12) | part-7, top-13 |
-| Bus segment setup slack | 94.3 ps | every segment at least 94.3 ps: met (88.7 ps in top-10) | top-12, runs/flat-timing-and-bus-plan.rst |
-| Full sign-off | SIGNOFF PASS | partition OPEN (one slew pin, pending); top FAIL (routing; slew, setup, hold open) | part-7, top-13 |
+| Power, workload at TT | | partition 59.4 mW; top 489.0 mW (estimate: typical-only RAM views) | part-7, top-13 |
+| DRC, LVS, routing | clean | partition clean; top DRC and LVS clean, routing 5 violations on net5811 (clean in top-12) | part-7, top-13 |
+| Bus segment setup slack | 94.3 ps | every segment at least 94.3 ps: met (88.7 ps in top-10) | top-13, runs/flat-timing-and-bus-plan.rst |
+| Full sign-off | SIGNOFF PASS | partition OPEN (one slew pin, pending); top FAIL (routing; open: slack, electrical, levels) | part-7, top-13 |
 
 The RAMs have typical-only timing views, so every path through them and
 their power are estimates.
