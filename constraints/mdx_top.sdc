@@ -101,24 +101,29 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[5]}]
 
 # Resets
 # In func each reset is asynchronous: bound its path to the synchronisers'
-# first stages to one clk period, with no hold check. In shift, test_mode
-# hands both resets straight to the registers and the tester drives them as
-# inputs of their own clocks. The flow times both resets as in shift, which
-# repairs their hold and bounds their setup to half a func period.
-if {$mode ne "func"} {
+# first stages to one clk period, with no hold check. In shift the scan
+# protocol holds both resets at 1 (the Girder-MDX specification, section
+# Clocks and modes): test_mode hands them straight to the registers, whose
+# scan inputs are selected while scan_en is 1, so a reset pulse in shift
+# would test nothing and is not part of the protocol.
+if {$mode eq "shift"} {
+  # Both resets held inactive for the whole of shift
+  set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+}
+
+# The flow times both resets as inputs of their own clocks at half a
+# period, which repairs their hold and bounds their setup tighter than the
+# func bound below.
+if {$mode eq "flow"} {
   set_input_delay {*}$outside -max $half [get_ports rst_n]
   set_input_delay {*}$outside -min 0 [get_ports rst_n]
   set_input_delay {*}$reg_outside -max $reg_half [get_ports reg_rst_n]
   set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 
   # reg_rst_n also reaches the register port's clk side, through its
-  # synchroniser and the test bypass. Shift times those paths from reg_clk
-  # as they stand, and they missed hold by 533 ps in run top-9. The flow
-  # leaves them out, because its func period is shorter than their input
-  # delay, so their hold is not repaired.
-  if {$mode eq "flow"} {
-    set_false_path -from [get_ports reg_rst_n] -to [get_clocks clk]
-  }
+  # synchroniser. Its input delay in reg_clk is longer than the func
+  # period, so the flow leaves that crossing to the func bound below.
+  set_false_path -from [get_ports reg_rst_n] -to [get_clocks clk]
 }
 if {$mode eq "func"} {
   set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

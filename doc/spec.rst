@@ -378,7 +378,8 @@ it. Commands, phasors, settings and the partitions' reset take the same five
 stages, so the order seen at the west zone is the order seen in every
 partition. A sample in a partition's last register after edge e passes four
 top stages and is on ``out_data`` after edge e + 4. The credit return also
-has four stages. Stations for a near pair hold their stages close to that
+has four stages, and its stations carry the saturation flags from the
+output chains' last stations back to the register file in the west zone. Stations for a near pair hold their stages close to that
 pair.
 
 Sequencer
@@ -407,6 +408,8 @@ The partition's constants are in ``mdx_pkg``. Cycle S is the cycle in which
      - 4
    * - Credit return, ``out_credit`` to the sequencer
      - 4
+   * - Saturation flag, partition's ``st_`` pin to the ``SATURATION`` register (three output stations, then the credit return's four)
+     - 8
    * - Phasor generator, sweep issue to phasor of sample 0
      - 8
    * - Tile buffer read of samples n and n + 1 (n even)
@@ -630,7 +633,9 @@ Clocks and modes
 
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode``
 are 1, in func both are 0. ``test_mode`` bypasses the reset synchronisers and
-blocks every macro's chip enable. Clock gates are ICGx1 cells behind the
+blocks every macro's chip enable. The scan protocol holds ``rst_n`` and
+``reg_rst_n`` at 1 throughout shift; while ``scan_en`` is 1 every scan
+flip-flop takes its scan input, so a reset in shift would load nothing. Clock gates are ICGx1 cells behind the
 ``mdx_clock_gate`` wrapper, with their test enable on ``scan_en``.
 
 Verification

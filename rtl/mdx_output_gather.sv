@@ -194,39 +194,52 @@ module mdx_output_gather
     .data_in(data_s3), .data_out(out_data)
   );
 
-  // Saturation pulses to the register file
+  // Saturation pulses and credit return
+  // The saturation pulses leave the output chains at their last stations,
+  // near the east edge, and ride the credit return's four stations to the
+  // register file in the west zone. A single-cycle path from the last
+  // stations across the die missed setup by 49.5 ps at the slow corner
+  // (sign-off of run top-13, u_reg_file.out_sticky[3]).
+  localparam int STATUS_WIDTH = 2 * PARTITIONS + 1;
+
+  logic [PARTITIONS-1:0]   cancel_sat_s3;
+  logic [PARTITIONS-1:0]   out_sat_s3;
+  logic [STATUS_WIDTH-1:0] status_s1;
+  logic [STATUS_WIDTH-1:0] status_s2;
+  logic [STATUS_WIDTH-1:0] status_s3;
+  logic [STATUS_WIDTH-1:0] status_s4;
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_status
-    assign cancel_sat[p] = ctrl_s3[p][1];
-    assign out_sat[p] = ctrl_s3[p][2];
+    assign cancel_sat_s3[p] = ctrl_s3[p][1];
+    assign out_sat_s3[p] = ctrl_s3[p][2];
   end
 
-  // Credit return
-  logic credit_s1;
-  logic credit_s2;
-  logic credit_s3;
-
-  mdx_station #(.CTRL_WIDTH(1)) u_credit_s1 (
+  mdx_station #(.CTRL_WIDTH(STATUS_WIDTH)) u_credit_s1 (
     .clk(clk), .scan_en(scan_en),
-    .ctrl_in(out_credit), .ctrl_out(credit_s1),
+    .ctrl_in({out_sat_s3, cancel_sat_s3, out_credit}), .ctrl_out(status_s1),
     .data_in(1'b0), .data_out()
   );
 
-  mdx_station #(.CTRL_WIDTH(1)) u_credit_s2 (
+  mdx_station #(.CTRL_WIDTH(STATUS_WIDTH)) u_credit_s2 (
     .clk(clk), .scan_en(scan_en),
-    .ctrl_in(credit_s1), .ctrl_out(credit_s2),
+    .ctrl_in(status_s1), .ctrl_out(status_s2),
     .data_in(1'b0), .data_out()
   );
 
-  mdx_station #(.CTRL_WIDTH(1)) u_credit_s3 (
+  mdx_station #(.CTRL_WIDTH(STATUS_WIDTH)) u_credit_s3 (
     .clk(clk), .scan_en(scan_en),
-    .ctrl_in(credit_s2), .ctrl_out(credit_s3),
+    .ctrl_in(status_s2), .ctrl_out(status_s3),
     .data_in(1'b0), .data_out()
   );
 
-  mdx_station #(.CTRL_WIDTH(1)) u_credit_s4 (
+  mdx_station #(.CTRL_WIDTH(STATUS_WIDTH)) u_credit_s4 (
     .clk(clk), .scan_en(scan_en),
-    .ctrl_in(credit_s3), .ctrl_out(credit),
+    .ctrl_in(status_s3), .ctrl_out(status_s4),
     .data_in(1'b0), .data_out()
   );
+
+  assign credit = status_s4[0];
+  assign cancel_sat = status_s4[PARTITIONS:1];
+  assign out_sat = status_s4[2*PARTITIONS:PARTITIONS+1];
 
 endmodule

@@ -21,6 +21,9 @@ WINDOW = 512
 MINIMUM_MATCH = 256
 PRBS_SEED = 0x1A5A5A
 HELD_HIGH = ("scan_en", "test_mode")
+# The scan protocol holds the resets inactive in shift (the Girder-MDX
+# specification, section Clocks and modes); the partition has rst_n only.
+RESETS_HELD_HIGH = ("rst_n", "reg_rst_n")
 PARTITION_ORDER = ("u_part0", "u_part2", "u_part4", "u_part6", "u_part7", "u_part5", "u_part3", "u_part1")
 LEVELS = {
     "part": {"module": "mdx_part", "clocks": ("clk", "clk", "clk", "clk")},
@@ -130,7 +133,7 @@ def bench_text(module, chain_count, clocks, cycles, pattern_file, response_file)
             value = port
         elif module.directions.get(port) == "output":
             value = ""
-        elif port in HELD_HIGH:
+        elif port in HELD_HIGH or port in RESETS_HELD_HIGH:
             value = "1'b1"
         else:
             value = f"{width[port]}'d0"

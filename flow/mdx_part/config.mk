@@ -74,7 +74,7 @@ export SKIP_REPORT_METRICS ?= 0
 # Clock buffers whose sinks' slew at the slow corner passes 55 ps get the
 # SLVT flavour, since the limit is 60 ps at the typical corner.
 export ECO_CLOCK_SLEW_PS = 55
-# ECO_DATA_SLEW_PS: data net drivers whose loads' slew at the slow corner
-# passes it get the SLVT flavour too (limit 320 ps). Unset in run part-7;
-# the trial part-7-eco2 set it to 300.
+# Data net drivers whose loads' slew at the slow corner passes 300 ps get
+# the SLVT flavour too (limit 320 ps); set from run part-8 on.
+export ECO_DATA_SLEW_PS = 300
 export ECO_SETUP_SLACK_PS = 5

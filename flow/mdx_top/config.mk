@@ -89,6 +89,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # trial at 120 um added 3,453 repeaters, moved 1,049 of them to a row, left
 # 26 slew violations on the global routes and took 42 minutes of repair.
 export TOP_MAX_WIRE_LENGTH ?= 160
+# Slew margin of that repair, percent of the limit: run top-13 left 29 pins
+# at SS from 0.32 to 0.41 ns after routing (inputs of repeaters that the
+# repair had moved to a row), with none over the limit on the global routes.
+export TOP_GRT_SLEW_MARGIN ?= 20
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -102,9 +106,11 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-# The top's registers sit on short trees below the taps, so half the
-# partition's hold margin serves.
-export HOLD_SLACK_MARGIN = 10
+# Hold margin of the repair on the global routes. 10 ps (half the
+# partition's) left in_data[239] into the west register at -6.0 ps at FF
+# after routing in run top-13, behind two hold buffers; the routed clock
+# and data wires differ from their estimate by more than that.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_stations.tcl
 

@@ -25,3 +25,41 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "fastroute: non-default rules taken off $ndr_nets clock nets"
+
+# Close the edge strips over the partitions to global routing on M2 to M5
+# The strips carry routing obstructions on M1 to M5 (flow/mdx_top/pdn.tcl),
+# but a strip is narrower than a gcell, and global routing still counted
+# some of its tracks: run top-13 ended detailed routing with 5 violations,
+# all on one net whose guide ran along the north strip over u_part1 at
+# (211.45, 218.96) um. The gcells that hold a strip lie over a partition,
+# whose own obstructions already close M1 to M5 there, so nothing else is
+# lost.
+if { $::env(TOP_EDGE_BLOCKAGE) } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != "mdx_part" } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box yMax] == [$core yMax] } {
+      set region [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    } elseif { [$box yMin] == [$core yMin] } {
+      set region [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    } else {
+      continue
+    }
+    set region_um {}
+    foreach value $region {
+      lappend region_um [expr { $value / double($dbu) }]
+    }
+    foreach layer {M2 M3 M4 M5} {
+      set_global_routing_region_adjustment $region_um -layer $layer -adjustment 1.0
+    }
+    incr strips
+  }
+  puts "fastroute: $strips edge strips closed to global routing on M2 to M5"
+}

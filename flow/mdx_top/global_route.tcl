@@ -49,13 +49,15 @@ trunk::balance_plan $part_latency none
 # against 0.277 ns at the driver and 0.566 ns at the load on the extracted
 # routes (u_broadcast.ctrl_s1[8], run top-12; 80 nets of 206 to
 # 280 um routed were over the 0.32 ns limit at sign-off). Repair therefore
-# also bounds the wire length (TOP_MAX_WIRE_LENGTH, um, flow/mdx_top/config.mk).
+# also bounds the wire length (TOP_MAX_WIRE_LENGTH, um, flow/mdx_top/config.mk),
+# and keeps a slew margin (TOP_GRT_SLEW_MARGIN, percent) for the growth
+# along the routed wire that the estimate leaves out.
 proc grt_repair_design { } {
   set args {-verbose}
   if { [info exists ::env(TOP_MAX_WIRE_LENGTH)] && $::env(TOP_MAX_WIRE_LENGTH) > 0 } {
     lappend args -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
   }
-  foreach {name option} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
+  foreach {name option} {CAP_MARGIN -cap_margin TOP_GRT_SLEW_MARGIN -slew_margin} {
     if { [info exists ::env($name)] && $::env($name) != "" } {
       lappend args $option $::env($name)
     }
