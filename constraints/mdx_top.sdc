@@ -65,9 +65,15 @@ set half [expr {$clk_period / 2.0}]
 set stream_in_max [expr {$mode eq "shift" ? $half : 400}]
 set stream_out_max [expr {$mode eq "shift" ? $half : 425}]
 set credit_max [expr {$mode eq "shift" ? $half : 380}]
+# The flow's repair on the global routes takes the stream inputs' hold
+# against an input FLOW_STREAM_HOLD_MARGIN ps earlier than sign-off
+# (flow/mdx_top/global_route.tcl): the west register's routed clock and
+# input wires left in_data[239] at -6.0 ps of hold at FF in run top-13,
+# after repair to a 10 ps margin on the global routes.
+set stream_in_min [expr {$mode eq "flow" ? -[setting FLOW_STREAM_HOLD_MARGIN 0] : 0}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $stream_in_max $stream_in
-set_input_delay {*}$outside -min 0 $stream_in
+set_input_delay {*}$outside -min $stream_in_min $stream_in
 set_output_delay {*}$outside -max $stream_in_max [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 

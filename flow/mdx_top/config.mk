@@ -106,11 +106,12 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-# Hold margin of the repair on the global routes. 10 ps (half the
-# partition's) left in_data[239] into the west register at -6.0 ps at FF
-# after routing in run top-13, behind two hold buffers; the routed clock
-# and data wires differ from their estimate by more than that.
-export HOLD_SLACK_MARGIN = 25
+# The top's registers sit on short trees below the taps, so half the
+# partition's hold margin serves. A margin of 25 ps found 4,293 endpoints
+# short after the tree and reached the repair's buffer limit (run top-14,
+# first attempt); the stream inputs get their own margin in the flow's
+# constraints instead.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_stations.tcl
 

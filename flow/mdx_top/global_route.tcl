@@ -12,6 +12,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # Read the constraints afresh, with the scan inputs' setup untimed as after
 # the floorplan
 set ::clock_tree_built 1
+# Repair the stream inputs' hold 20 ps beyond the margin (constraints/mdx_top.sdc)
+set ::FLOW_STREAM_HOLD_MARGIN 20
 file copy -force $::env(MDX_SDC) $::env(RESULTS_DIR)/5_1_grt_in.sdc
 load_design $::env(GRT_IN) 5_1_grt_in.sdc
 set_false_path -setup -to [get_pins -quiet */SI]
@@ -174,6 +176,8 @@ report_worst_slack -min -digits 2
 global_route -start_incremental
 repair_timing_helper -setup -sequence "vt_swap,sizeup,swap"
 repair_timing_helper -hold
+source $::env(TOP_DIR)/hold_scan.tcl
+hold_scan_repair $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 3
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
