@@ -230,6 +230,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 5 (routing)
      - 19,010 (placed cells)
      - mdx_top-route
+   * - part-8
+     - mdx_part (part-7's routes, ECO with data-driver swaps)
+     - GDS
+     - +13.6 (sign-off, func)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     -
+     - mdx_part-route
 
 Cell counts at the first synthesis
 ----------------------------------
@@ -267,3 +277,14 @@ from a report, a review or a failing test.
 
 At freeze the partition outline is 205.74 x 103.95 um (21,387 um2) and the
 top die 897.94 x 220.05 um (197,591 um2).
+
+Changes after freeze, each with its reason:
+
+- The saturation flags ride the credit return's four stations from the
+  output chains' last stations to the register file (rtl/mdx_output_gather.sv,
+  commit 7173baa). Reason: sign-off of run top-13 gave -49.5 ps of setup at
+  SS on the single-cycle path from u_gather.u_out_p3_s3.ctrl_out[2] across
+  the die to u_reg_file.out_sticky[3], through 12 repeaters
+  (runs/mdx_top-route.rst). The flag now reaches the SATURATION register 8
+  cycles after the partition's st_ pin, 4 before; the specification's
+  latency table gives it.

@@ -399,3 +399,76 @@ record) and ended::
 .. image:: mdx_part-routed.png
 
 The routed partition of run part-7 from its GDS (scripts/routed_png.py).
+
+
+Run part-8: data-driver swap in the routed-database ECO
+-------------------------------------------------------
+
+Run part-8 is run part-7's routed database through the ECO again, now with
+ECO_DATA_SLEW_PS = 300 set in flow/mdx_part/config.mk (``make
+mdx_part-eco mdx_part-views``, 8 threads, about 10 minutes with the views).
+The ECO's own lines (build/flow_part/logs/asap7/mdx_part/eco/5_eco.log)::
+
+   eco: 25 clock buffers swapped to SLVT
+   eco: _66328_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_SL, 305.8 ps at its loads
+   eco: _66666_ AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_SL, 322.2 ps at its loads
+   eco: 2 data net drivers swapped to SLVT
+   eco: round 1, slack -8.618328 ps at u_canceller.g_slot[0].u_slot.a_re[18]$_SDFFCE_PN0P_/D, 5 cells to SLVT
+   eco: round 2, slack 2.661649 ps at u_rotator.u_mul.sum_im[10]$_DFF_P_/D, 10 cells to SLVT
+   worst slack max -1176.02
+   eco: 42 cells swapped, no cell moved or added
+
+The in-session figure of -1176 ps appeared again after the data swaps, as
+in the trial; the flow's final report of the same database and sign-off
+both give +13.6 ps, and the cause is still not known. The views were
+written from this database, one corner a session (worst slack in the slow
+view's session: setup +13.6 ps, hold +12.7 ps).
+
+Full sign-off in both modes (``signoff run signoff/mdx_part.toml -j 6
+--record``), with no pending row for the partition::
+
+   PASS  electrical   13 of 13 items passed, 244 s
+   PASS  slack        36 of 36 items passed, 245 s
+   PASS  clocks       10 of 10 items passed, 479 s
+   PASS  drc          3 of 3 items passed, 1343 s
+   PASS  ir           2 of 2 items passed, 1350 s
+   PASS  mutants      2 of 2 items passed, 1414 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF PASS mdx_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off report)
+     - Run part-7
+     - Run part-8
+   * - Data slew (limit 0.32 ns at SS)
+     - 0.3222 ns on 1 pin
+     - met
+   * - Setup at SS, func
+     - +13.6 ps
+     - +13.6 ps
+   * - Hold, worst corner
+     - +0.9 ps (FF)
+     - +0.9 ps (FF)
+   * - Clock slew (limit 60 ps at TT)
+     - 38.9 ps
+     - 38.9 ps
+   * - Port skew / clock skew
+     - 13.4 / 62.2 ps
+     - 13.4 / 62.2 ps
+   * - IR drop (limit 1%)
+     - 0.71%
+     - 0.71%
+   * - Power, workload at TT
+     - 59.4 mW
+     - 59.4 mW
+
+Violations by class: none. Setup, hold, slew, capacitance, fanout, clocks,
+DRC, LVS, routing, IR, equivalence, gatesim, coverage and mutants pass;
+antenna is not applicable (the kit has no antenna rules). The partition is
+signed off at its targets in run part-8.
+
+.. image:: mdx_part-routed.png
+
+The routed partition of run part-8 from its GDS (scripts/routed_png.py).

@@ -14,13 +14,12 @@ stations.
 
 ![Routed top, run top-13, from its GDS with the partitions merged](runs/mdx_top-routed.png)
 
-![Routed partition, run part-7: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
+![Routed partition, run part-8: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
 
 The design is **not signed off**. Both levels were rebuilt from the
 sources to GDS with the committed flow and fully signed off in both
-modes. The partition, run part-7, misses only slew on one data pin (0.3222
-ns against 0.32 at SS); a trial of its ECO with data-driver swaps removed
-that. The top, run top-13, misses slew on 29 pins, setup by 49.5 ps on one
+modes. The partition, run part-8 (run part-7's routes through the ECO with
+data-driver swaps), is signed off: SIGNOFF PASS mdx_part. The top, run top-13, misses slew on 29 pins, setup by 49.5 ps on one
 path across the die, hold in shift on reg_rst_n and 6.0 ps of func hold at
 FF at three west input registers, and has 5 routing violations on one net
 in the north edge strip. The open items are listed below and in signoff/pending,
@@ -34,25 +33,25 @@ test, and CI runs coverage at both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +13.6 ps at SS, hold +0.9 ps | part-7, runs/mdx_part-route.rst |
+| Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +13.6 ps at SS, hold +0.9 ps | part-8, runs/mdx_part-route.rst |
 | Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup -49.5 ps at SS on 1 endpoint (u_reg_file.out_sticky[3]; +49.1 ps in top-12); hold -596 ps in shift on reg_rst_n into the clk side (39 endpoints), func hold -6.0 ps at FF from in_data[239] (3 endpoints) | top-13, runs/mdx_top-route.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); gate-level runs of the routed top pass 16 of 16 | top-9 sign-off |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-5 |
 | Top cells (synthesised) | 28,000 | 12,659 | top-9 |
 | Top global routing | no overflow | 0 (929 in top-7) | top-8 to top-13 |
-| SLVT share, partition | 28% | 12.3% routed (scripts/report_layout.tcl); top 2.3% | part-7, top-13 |
+| SLVT share, partition | 28% | 12.3% routed (scripts/report_layout.tcl, run part-7); top 2.3% | part-7, top-13 |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
-| Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-7 sign-off |
+| Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-8 sign-off |
 | Clock, top | port registers within 47 ps | 40.3 ps: met; clock slew 39.9 ps | top-13 sign-off |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst |
-| Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-7, top-13 |
-| Slew | 0.32 ns | partition 1 pin at 0.3222 ns; top 29 pins up to 0.411 ns at SS: missed (107 up to 0.57 ns in top-12) | part-7, top-13 |
-| Power, workload at TT | | partition 59.4 mW; top 489.0 mW (estimate: typical-only RAM views) | part-7, top-13 |
-| DRC, LVS, routing | clean | partition clean; top DRC and LVS clean, routing 5 violations on net5811 (clean in top-12) | part-7, top-13 |
+| Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-8, top-13 |
+| Slew | 0.32 ns | partition met (1 pin at 0.3222 ns in part-7); top 29 pins up to 0.411 ns at SS: missed (107 up to 0.57 ns in top-12) | part-8, top-13 |
+| Power, workload at TT | | partition 59.4 mW; top 489.0 mW (estimate: typical-only RAM views) | part-8, top-13 |
+| DRC, LVS, routing | clean | partition clean; top DRC and LVS clean, routing 5 violations on net5811 (clean in top-12) | part-8, top-13 |
 | Bus segment setup slack | 94.3 ps | every segment at least 94.3 ps: met (88.7 ps in top-10) | top-13, runs/flat-timing-and-bus-plan.rst |
-| Full sign-off | SIGNOFF PASS | partition OPEN (one slew pin, pending); top FAIL (routing; open: slack, electrical, levels) | part-7, top-13 |
+| Full sign-off | SIGNOFF PASS | partition PASS; top FAIL (routing; open: slack, electrical, levels) | part-8, top-13 |
 
 The RAMs have typical-only timing views, so every path through them and
 their power are estimates.
