@@ -1,8 +1,8 @@
 # Own checks on the final databases, and the whole sign-off
 
-# The partition's final database is its ECO's, the top's the flow's own.
+# Each level's final database is its ECO's.
 MDX_PART_FINAL ?= $(MDX_PART_ECO)
-MDX_TOP_FINAL ?= $(MDX_TOP_RESULTS)
+MDX_TOP_FINAL ?= $(MDX_TOP_ECO)
 CHECK_WORK = $(CURDIR)/build/checks
 
 .PHONY: layout-report scan-enable scan-flush-part scan-flush-top flat-timing bus-plan xprop own-checks signoff signoff-part signoff-top
@@ -77,6 +77,7 @@ signoff-top:
 	$(MAKE) --no-print-directory mdx_top-cts
 	$(MAKE) --no-print-directory mdx_top-grt
 	$(MAKE) --no-print-directory mdx_top-finish
+	$(MAKE) --no-print-directory mdx_top-eco
 	signoff run signoff/mdx_top.toml -j 8 --record
 
 signoff:

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-flow = "build/flow_top/results/asap7/mdx_top/base"
+flow = "build/flow_top/results/asap7/mdx_top/eco"
 part_views = "build/flow_part/views"
 
 [files]

@@ -45,9 +45,10 @@ proc eco_flavour { master flavour } {
 # The limit is 60 ps at the typical corner, which read about 12% under the
 # slow corner's slew on the routed partition of run part-5. The super-low
 # threshold flavour gives a faster edge from the same footprint.
+# ECO_CLOCK_SLEW_PS unset leaves the clock buffers as built.
 set swapped 0
 foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" } {
+  if { ![info exists ::env(ECO_CLOCK_SLEW_PS)] || [$net getSigType] != "CLOCK" } {
     continue
   }
   set driver ""

@@ -131,7 +131,12 @@ export CTS_CLUSTER_DIAMETER = 40
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 
 # ECO on the routed database (flow/common/eco.tcl)
-# Clock buffers whose sinks' slew at the slow corner passes 55 ps get the
-# SLVT flavour, since the limit is 60 ps at the typical corner.
-export ECO_CLOCK_SLEW_PS = 55
+# The clock buffers stay as built: the trunk, tap and delay-chain buffers
+# are balanced against the partitions' arrival, and a trial of the ECO on
+# run top-13 would have swapped 14 of them (clk_root, the trunk repeaters,
+# delay chains) for their slew at the slow corner, while every register's
+# clock pin met the limit (39.9 ps at TT). Data net drivers whose loads pass
+# 300 ps at the slow corner get the SLVT flavour: in the same trial 39
+# swaps took the slew misses from 29 pins to 8.
+export ECO_DATA_SLEW_PS = 300
 export ECO_SETUP_SLACK_PS = 5
