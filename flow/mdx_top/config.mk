@@ -92,7 +92,11 @@ export TOP_MAX_WIRE_LENGTH ?= 160
 # Slew margin of that repair, percent of the limit: run top-13 left 29 pins
 # at SS from 0.32 to 0.41 ns after routing (inputs of repeaters that the
 # repair had moved to a row), with none over the limit on the global routes.
-export TOP_GRT_SLEW_MARGIN ?= 20
+# At 20% the first repair pass took 34 minutes (2,194 repeaters) against 18
+# without a margin, so run top-14 uses 10%.
+export TOP_GRT_SLEW_MARGIN ?= 10
+# Edge strips closed to global routing as well (flow/mdx_top/fastroute.tcl)
+export TOP_EDGE_GRT_CLOSE ?= 0
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

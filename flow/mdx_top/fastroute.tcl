@@ -34,7 +34,11 @@ puts "fastroute: non-default rules taken off $ndr_nets clock nets"
 # (211.45, 218.96) um. The gcells that hold a strip lie over a partition,
 # whose own obstructions already close M1 to M5 there, so nothing else is
 # lost.
-if { $::env(TOP_EDGE_BLOCKAGE) } {
+# Off by default (TOP_EDGE_GRT_CLOSE = 0): with it, run top-14's first
+# global routing had no overflow, but the incremental routing after the
+# first repair pass (2,194 repeaters) ran in maze routing for 55 minutes
+# without an end, and was stopped.
+if { $::env(TOP_EDGE_BLOCKAGE) && [info exists ::env(TOP_EDGE_GRT_CLOSE)] && $::env(TOP_EDGE_GRT_CLOSE) } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [$block getDieArea]

@@ -147,17 +147,20 @@ runs/flat-timing-and-bus-plan.rst.
   instead; repeaters that land over a partition are moved to a row, which
   lengthens their input wire (the worst slew pins of run top-13 are such
   repeaters' inputs).
-- The routed-database ECO reported -1176 ps of setup inside its own session
-  after a data driver swap in a trial, against +13.6 ps in the final report
-  of the same database; the cause was not looked into.
+- The routed-database ECO reports a large negative setup inside its own
+  session once its swap rounds end (-1176 ps in run part-8, -1425 ps in a
+  trial on run top-13's database), against the final report and sign-off
+  of the same database (+13.6 ps in part-8); its own search for paths under
+  5 ps found none at that point. The cause was not looked into.
 - A main reset in test mode while in_ready is 1 trips the sequencer's check
   that in_ready falls with the reset. The specification gives no reset order
   for test mode, and the bench clears ENABLE before that reset.
-- In shift, reg_rst_n has one input delay against reg_clk, and reaches the
-  clk side of the register port too. Sign-off wants that crossing bounded
-  by at most 943 ps and the input delay at least 5 ns, so neither a false
-  path nor a bound can stand, and the flow cannot repair its hold at the
-  func period. Sign-off of run top-13 gives -596 ps of hold there (-524 ps in top-12).
+- In shift, both resets are held at 1 by case analysis, as the scan
+  protocol of the specification (section Clocks and modes) defines it, so
+  no reset path is timed in shift; a reset applied while shifting or
+  between shift and capture is outside what sign-off times. Until run
+  top-13 shift timed reg_rst_n as an input of reg_clk into the register
+  port's clk side, with -596 ps of hold that the flow could not repair.
 - Scan flush simulation is zero-delay and two-state; shift timing is left to
   the shift mode of sign-off.
 - The func scan false paths rest on scan_en reaching every scan
