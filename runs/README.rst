@@ -240,6 +240,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0
      -
      - mdx_part-route
+   * - top-14
+     - mdx_top (status flags on the credit return, views of part-8)
+     - global routing, first repair pass (stopped)
+     - -19.56 (global routes, before repair)
+     -
+     - -8.21 (global routes, before repair)
+     - 0
+     -
+     -
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

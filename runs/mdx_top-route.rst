@@ -662,3 +662,113 @@ violations are on one net that the router took into the obstructed north
 edge strip; the strips' obstructions should cover the via layers too. The
 shift-mode hold on reg_rst_n stays, for the reason given with the flow's
 constraints above.
+
+
+Run top-14: status flags on the credit return, resets held in shift (not completed)
+-----------------------------------------------------------------------------------
+
+Run top-14 is the revision that answers run top-13's sign-off. It was not
+carried to a routed database in this pass; what was run and seen is below,
+so that the next run starts from it.
+
+Changes from run top-13:
+
+- RTL after freeze (runs/README.rst): the saturation flags ride the credit
+  return's four stations to the register file, instead of one single-cycle
+  path from the output chains' last stations across the die (top-13:
+  -49.5 ps at SS into u_reg_file.out_sticky[3] through 12 repeaters). The
+  flag reaches the SATURATION register 8 cycles after the partition's st_
+  pin (4 before), as the specification's latency table now gives. The top
+  bench and coverage (``signoff run signoff/mdx_top.toml --only
+  lock,design,bench,coverage``: 4 passed), the four-state reset check at
+  the top (6 passed) and CI (15 passed, 0 failed, 1404 s on 6 cores, on
+  commit a5e0b8f) pass on it.
+- Constraints: in shift both resets are held at 1 by case analysis, the
+  scan protocol that the specification now states (section Clocks and
+  modes); the scan flush bench holds them at 1 too. The flow's own timing
+  of the resets is unchanged.
+- Flow: a buffer before each scan input that the hold repair on the global
+  routes leaves short (flow/mdx_top/hold_scan.tcl), the stream inputs'
+  hold repaired 20 ps beyond the margin on the global routes only, a slew
+  margin in the repair on the global routes, and the top's sign-off on its
+  ECO variant with data-driver swaps and no clock swaps.
+
+Sign-off's timing group on run top-13's database with the new constraints
+(``signoff run signoff/mdx_top.toml -j 4 --only timing``, part-8's views,
+own output folder), lines shortened::
+
+   PASS  sdc          23 of 23 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.049515 ns, u_gather.u_out_p3_s3.ctrl_out[2]$_DFF_P_/QN to u_reg_file.out_sticky[3]$_SDFF_PN0_/D; 1 of 5068 endpoints miss
+           fail hold/func/FF: -0.005998 ns, in_data[239] to u_scatter.u_west.data_out[239]$_DFF_P_/D; 3 of 5062 endpoints miss
+           fail hold/shift/SS: -0.001535 ns, u_broadcast.u_bc_q0_s1.ctrl_out[2]$_DFF_P_/QN to u_scatter.u_in_p0_s3.data_out[0]$_DFF_P_/SI; 1 of 9110 endpoints miss
+           fail hold/shift/TT: -0.006427 ns (same path)
+           fail hold/shift/FF: -0.012078 ns (same path); 4 of 9110 endpoints miss
+
+The case analysis passes the constraint checks, and the shift hold on
+reg_rst_n (-596 ps) is gone. Behind it, shift shows the scan input that
+run top-13's hold repair on the global routes could not fix (-8.4 ps
+there, RSZ-0064): the QN of a broadcast station's register feeds it
+directly, and the two registers sit on different clock branches (launch
+clock 399 ps, capture 467 ps at FF). flow/mdx_top/hold_scan.tcl puts a
+buffer before such scan inputs; on run top-13's global-route database,
+timed with placement estimates in a session of its own, it placed 266
+buffers in three rounds, and was not run further.
+
+A trial of the routed-database ECO on a copy of run top-13's database
+(own work folder, ECO_DATA_SLEW_PS = 300, clock swaps as then configured)::
+
+   eco: 14 clock buffers swapped to SLVT
+   eco: 39 data net drivers swapped to SLVT
+   eco: round 1, slack -34.178104 ps at u_reg_file.out_sticky[3]$_SDFF_PN0_/D, 5 cells to SLVT
+   eco: round 2, slack -2.223111 ps at u_reg_file.out_sticky[5]$_SDFF_PN0_/D, 10 cells to SLVT
+   eco: round 3, slack 3.584577 ps at u_reg_file.cancel_sticky[5]$_SDFF_PN0_/D, 7 cells to SLVT
+   worst slack max -1425.92
+   wire5560/A  320.00  405.78  -85.78 (VIOLATED)    (8 slew pins left in its report, 29 before)
+   eco: 75 cells swapped, no cell moved or added
+
+The 14 clock swaps were trunk, tap and delay-chain buffers (clk_root at
+164.9 ps at its sinks) whose delays the balance set, so the top's ECO now
+leaves clock buffers alone. The in-session -1425.92 ps is the ECO figure
+that the README lists as not understood. The trial's final report and
+sign-off were not run.
+
+Attempts of the flow (``make mdx_top-cts``, then the global routing step,
+four threads):
+
+1. With HOLD_SLACK_MARGIN = 25 the hold repair after the tree found 4,293
+   endpoints short, inserted 4,606 hold buffers with
+   u_scatter.u_west.data_out[3]/D stuck at -26.1 ps, and stopped on
+   ``[ERROR RSZ-0060] Max buffer count reached``. The margin went back to
+   10 ps, and the stream inputs got their own margin in the flow's
+   constraints, read only on the global routes.
+2. Synthesis to the balance rounds passed (hold repair after the tree:
+   1,792 buffers, setup +3.22 ps, hold +10.01 ps). The last balance round::
+
+      [INFO FLW-0961] trunk: chain w registers at 620.0 ps, partitions' at 618.4 ps, 35.8 ps a stage, 0 stages
+      [INFO FLW-0977] trunk: 560 port registers at 623.0 ps mean, 615.4 to 633.8 ps
+      [INFO FLW-0967] clock_balance: 0 chains changed, 0 trim buffers added
+
+   Global routing with the edge strips closed on M2 to M5 had no
+   overflow (setup -19.56 ps, hold -8.21 ps before repair; -153 ps of
+   setup in top-13 at the same point, the sticky path now being
+   pipelined). The first repair pass with a 20% slew margin took 2,020 s
+   (2,194 repeaters, 629 moved to a row); the incremental global routing
+   after it then ran 55 minutes in maze routing (``endIncremental``,
+   ``updateDirtyRoutes``, ``mazeRouteMSMD``, seen with gdb) and was
+   stopped.
+3. From the same balanced tree with the strips open to global routing and
+   a 10% slew margin: the first pass took 1,383 s (2,049 repeaters, 600
+   moved to a row), and the incremental routing after it again ran in
+   maze routing for more than 20 minutes.
+
+Diagnosis and plan. The incremental global routing after the first
+repair pass did not stall in run top-13, whose repair had no slew margin
+and the old RTL; both attempts here had a margin, so the margin's extra
+repeaters (or where the row move puts them) are the likely cause, not
+shown. A trial of the same step with no slew margin runs in its own
+folder to tell the two apart. Next: take the step that finishes, route,
+run the ECO variant and the full sign-off.

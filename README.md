@@ -19,7 +19,10 @@ stations.
 The design is **not signed off**. Both levels were rebuilt from the
 sources to GDS with the committed flow and fully signed off in both
 modes. The partition, run part-8 (run part-7's routes through the ECO with
-data-driver swaps), is signed off: SIGNOFF PASS mdx_part. The top, run top-13, misses slew on 29 pins, setup by 49.5 ps on one
+data-driver swaps), is signed off: SIGNOFF PASS mdx_part. The top's last
+complete run is top-13, built from the revision before the current one;
+run top-14 of the current revision stopped in global routing (see
+Status). The top, run top-13, misses slew on 29 pins, setup by 49.5 ps on one
 path across the die, hold in shift on reg_rst_n and 6.0 ps of func hold at
 FF at three west input registers, and has 5 routing violations on one net
 in the north edge strip. The open items are listed below and in signoff/pending,
@@ -34,7 +37,7 @@ test, and CI runs coverage at both levels.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +13.6 ps at SS, hold +0.9 ps | part-8, runs/mdx_part-route.rst |
-| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup -49.5 ps at SS on 1 endpoint (u_reg_file.out_sticky[3]; +49.1 ps in top-12); hold -596 ps in shift on reg_rst_n into the clk side (39 endpoints), func hold -6.0 ps at FF from in_data[239] (3 endpoints) | top-13, runs/mdx_top-route.rst |
+| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup -49.5 ps at SS on 1 endpoint (u_reg_file.out_sticky[3]; +49.1 ps in top-12); hold -596 ps in shift on reg_rst_n into the clk side (39 endpoints; with the current constraints, which hold the resets at 1 in shift, -12.1 ps at FF on one scan input), func hold -6.0 ps at FF from in_data[239] (3 endpoints) | top-13, runs/mdx_top-route.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); gate-level runs of the routed top pass 16 of 16 | top-9 sign-off |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-5 |
@@ -94,6 +97,18 @@ Python 3 with numpy runs the model.
 Build output goes to build/, which can be a link to a cache folder.
 
 ## Status
+
+Run part-8 signed off the partition (SIGNOFF PASS, 27 passed): the
+routed-database ECO with data-driver swaps cleared run part-7's one slew
+pin. The top's current revision pipelines the saturation flags through the
+credit return (the RTL change after freeze that run top-13's setup miss
+called for), holds both resets at 1 in shift (which removes the reg_rst_n
+shift hold; checked with sign-off's timing group on top-13's database),
+buffers short scan inputs after the hold repair, and signs off the top's
+ECO variant. Its run, top-14, did not reach a routed database: the
+incremental global routing after the first repair pass ran without end
+in two attempts with a slew margin in the repair (runs/mdx_top-route.rst).
+The figures below for the top are run top-13's, of the previous revision.
 
 Run part-7 rebuilt the partition from its clock tree with leaf nets split
 round the RAMs: its clock slew fell from 84.8 to 38.9 ps and every clock
