@@ -242,7 +242,7 @@ this file give the tool's lines, the diagnosis and the fix.
      - mdx_part-route
    * - top-14
      - mdx_top (status flags on the credit return, views of part-8)
-     - global routing, first repair pass (stopped)
+     - global routing, incremental routing after the first repair pass (stopped in three attempts)
      - -19.56 (global routes, before repair)
      -
      - -8.21 (global routes, before repair)

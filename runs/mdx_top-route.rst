@@ -762,13 +762,20 @@ four threads):
    stopped.
 3. From the same balanced tree with the strips open to global routing and
    a 10% slew margin: the first pass took 1,383 s (2,049 repeaters, 600
-   moved to a row), and the incremental routing after it again ran in
-   maze routing for more than 20 minutes.
+   moved to a row), and the incremental routing after it then ran 79
+   minutes in maze routing and was stopped.
+4. A trial of the same step with no slew margin, from a copy of the same
+   tree in its own folder: the first pass took 1,051 s (1,956 repeaters,
+   592 moved to a row), and the incremental routing after it ran 37
+   minutes and was stopped, with the session's landing due.
 
-Diagnosis and plan. The incremental global routing after the first
-repair pass did not stall in run top-13, whose repair had no slew margin
-and the old RTL; both attempts here had a margin, so the margin's extra
-repeaters (or where the row move puts them) are the likely cause, not
-shown. A trial of the same step with no slew margin runs in its own
-folder to tell the two apart. Next: take the step that finishes, route,
-run the ECO variant and the full sign-off.
+Diagnosis and plan. In run top-13 the whole step, from the balanced tree
+to the repaired global routes, took 44 minutes (file times of its
+databases), so its incremental routing took minutes. Here it stalls with
+and without a slew margin and with the edge strips open or closed, so the
+cause lies in what changed with this revision's netlist and placement;
+the credit return's stations now carry 17 bits instead of one, and their
+four hops are a candidate, not shown. Next: compare the congestion of the
+first global routing of top-13 and top-14 along the credit lanes, or
+route every net again after each repair pass instead of incrementally;
+then route, run the ECO variant and the full sign-off.

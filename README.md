@@ -107,7 +107,9 @@ shift hold; checked with sign-off's timing group on top-13's database),
 buffers short scan inputs after the hold repair, and signs off the top's
 ECO variant. Its run, top-14, did not reach a routed database: the
 incremental global routing after the first repair pass ran without end
-in two attempts with a slew margin in the repair (runs/mdx_top-route.rst).
+in every attempt, with and without a slew margin in the repair and with
+the edge strips open or closed, although the same step took 44 minutes
+in run top-13 (runs/mdx_top-route.rst); the cause is not yet known.
 The figures below for the top are run top-13's, of the previous revision.
 
 Run part-7 rebuilt the partition from its clock tree with leaf nets split
