@@ -178,6 +178,11 @@ runs/flat-timing-and-bus-plan.rst.
   between shift and capture is outside what sign-off times. Until run
   top-13 shift timed reg_rst_n as an input of reg_clk into the register
   port's clk side, with -596 ps of hold that the flow could not repair.
+- The top's current revision has not been carried through global routing:
+  the incremental routing after the first repair pass stalls (run top-14),
+  so flow/mdx_top/hold_scan.tcl, the stream inputs' extra hold margin and
+  the top's ECO variant have not run in a top flow yet. hold_scan.tcl ran
+  once in a session of its own on run top-13's global-route database.
 - Scan flush simulation is zero-delay and two-state; shift timing is left to
   the shift mode of sign-off.
 - The func scan false paths rest on scan_en reaching every scan
