@@ -137,12 +137,25 @@ proc grt_move_to_row { inst rows } {
   return [lindex $best 3]
 }
 
+# Route the whole design again after each repair pass
+# The incremental routing of the nets that a pass changed (global_route
+# -end_incremental) ran 37 to 79 minutes in maze routing without ending on
+# this revision's netlist (run top-14, three attempts), while a full route
+# takes about four minutes. repair_design keeps its own incremental routes
+# for the parasitics of the nets that it changes; the moves to rows and the
+# legalisation after it are followed by a full route.
+proc grt_full_route { name } {
+  set start [clock seconds]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  utl::info FLW 967 "global_route: full route after $name in [expr { [clock seconds] - $start }] s"
+}
+
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  global_route -start_incremental
   grt_repair_design
   set moved 0
   set added {}
@@ -162,8 +175,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
     error $message
   }
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_design.rpt
-  estimate_parasitics -global_routing
+  grt_full_route post_design_$pass
 }
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 2
@@ -173,15 +185,15 @@ report_worst_slack -min -digits 2
 # Setup is repaired by sizing and swaps only, since a new buffer can land
 # over a partition. The routed clock wires cost the west register 45 ps of
 # hold in run top-7. Hold buffers go beside their loads, in rows that exist.
-global_route -start_incremental
 repair_timing_helper -setup -sequence "vt_swap,sizeup,swap"
 repair_timing_helper -hold
 source $::env(TOP_DIR)/hold_scan.tcl
 hold_scan_repair $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 3
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-estimate_parasitics -global_routing
+# Access points for the new cells, then the routes that the guides give
+pin_access
+grt_full_route post_repair
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
