@@ -250,6 +250,16 @@ this file give the tool's lines, the diagnosis and the fix.
      -
      -
      - mdx_top-route
+   * - top-15
+     - mdx_top (top-14's tree, full global routes after each repair pass)
+     - global routing repaired; detailed routing started
+     - -0.06 (global routes, after repair)
+     -
+     - -26.94 (global routes, stream inputs with their 20 ps margin)
+     - 37
+     -
+     -
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

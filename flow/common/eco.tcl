@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
+# The worst setup path as this session sees it: after the swap rounds the
+# worst slack read -1176 ps (run part-8) and -1426 ps (a trial on top-13)
+# against +13.6 ps in the final report, with no explanation yet
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap input_pins} -digits 2
 report_check_types -max_slew -max_capacitance -violators
 
 # The same cell in another threshold flavour, or NULL
@@ -154,6 +158,10 @@ for { set round 1 } { $round <= 50 } { incr round } {
 }
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
+# The worst setup path as this session sees it: after the swap rounds the
+# worst slack read -1176 ps (run part-8) and -1426 ps (a trial on top-13)
+# against +13.6 ps in the final report, with no explanation yet
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap input_pins} -digits 2
 report_check_types -max_slew -max_capacitance -violators
 
 # Check that no cell changed its footprint
