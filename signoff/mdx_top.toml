@@ -3,11 +3,12 @@ design = "design.json"
 patience = 3
 
 [vars]
+base = "build/flow_top/results/asap7/mdx_top/base"
 flow = "build/flow_top/results/asap7/mdx_top/eco"
 part_views = "build/flow_part/views"
 
 [files]
-synth = "$flow/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 

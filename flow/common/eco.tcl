@@ -184,5 +184,27 @@ if { [dict size $before] != [llength [$block getInsts]] } {
 }
 puts "eco: $changed cells swapped, no cell moved or added"
 
+# Give a cell that shares its name with a net a name of its own
+# A Verilog module has one name space for cells and nets: run top-15's
+# hold buffers before scan inputs (flow/mdx_top/hold_scan.tcl, since
+# changed) named their output nets as themselves, and its netlist stopped
+# Yosys in sign-off. Renaming changes no geometry.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$block findNet $name] == "NULL" } {
+    continue
+  }
+  set new_name ${name}_cell
+  while { [$block findInst $new_name] != "NULL" || [$block findNet $new_name] != "NULL" } {
+    append new_name _
+  }
+  if { ![$inst rename $new_name] } {
+    utl::error FLW 973 "eco: $name could not be renamed"
+  }
+  incr renamed
+}
+puts "eco: $renamed cells renamed apart from nets of the same name"
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

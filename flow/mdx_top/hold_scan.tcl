@@ -12,7 +12,7 @@
 proc hold_scan_free_name { block stem } {
   set name $stem
   set n 0
-  while { [$block findInst $name] != "NULL" || [$block findNet $name] != "NULL" } {
+  while { [$block findInst $name] != "NULL" || [$block findNet $name] != "NULL" || [$block findNet ${name}_net] != "NULL" } {
     set name ${stem}_[incr n]
   }
   return $name
@@ -44,9 +44,12 @@ proc hold_scan_repair { margin cell rounds } {
       if { $net == "NULL" } {
         continue
       }
+      # The cell and its output net take different names: a Verilog module
+      # has one name space for both, and run top-15's netlist with equal
+      # names stopped Yosys in sign-off
       set buffer_name [hold_scan_free_name $block hold_scan]
       set buffer [odb::dbInst_create $block $master $buffer_name]
-      set new_net [odb::dbNet_create $block $buffer_name]
+      set new_net [odb::dbNet_create $block ${buffer_name}_net]
       $iterm disconnect
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
