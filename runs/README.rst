@@ -251,14 +251,14 @@ this file give the tool's lines, the diagnosis and the fix.
      -
      - mdx_top-route
    * - top-15
-     - mdx_top (top-14's tree, full global routes after each repair pass)
-     - global routing repaired; detailed routing started
-     - -0.06 (global routes, after repair)
-     -
-     - -26.94 (global routes, stream inputs with their 20 ps margin)
+     - mdx_top (top-14's tree, full global routes after each repair pass, ECO variant)
+     - GDS
+     - +7.8 (sign-off, func)
+     - 0
+     - -19.4 (sign-off, shift); -4.1 (func)
      - 37
-     -
-     -
+     - 0 (sign-off DRC); 1 routing short
+     - 3,317 (cell area, sign-off)
      - mdx_top-route
 
 Cell counts at the first synthesis

@@ -449,3 +449,44 @@ build/logs/own_checks_top13.log.
   sign-off with the partitions as views), then in_data[236] (-6.4 ps).
   The shift misses are reg_rst_n into the register port's clk side, as at
   sign-off. No path that crosses a partition's boundary misses.
+
+Own checks on runs top-15 and part-8
+------------------------------------
+
+``make own-checks`` ran on the routed databases of runs top-15 and part-8
+(each the ECO's database); log build/logs/own_checks_top15.log. It
+failed on flat-timing and bus-plan; the other five passed.
+
+- Layout report: passed. SLVT 12.3% in the partition and 2.0% at the
+  top (389 of 19,897 cells); channels 9.972 um, spine 9.990 um. clk
+  reaches the partition's 6,723 registers between 303.1 and 365.4 ps at
+  SS (mean 319.1 ps), and the top's 4,056 between 357.4 and 699.3 ps
+  (mean 653.7 ps); the early end is the trunk's own registers ahead of
+  the chains.
+- Scan enable: passed at both levels (6,717 and 4,092 pins).
+- Scan flush: passed at both levels (top: 4,084 scan flip-flops on 6
+  chains).
+- Four-state reset check: passed at both levels (``xprop: PASS``).
+- Bus plan failed on one segment::
+
+     s4-sequencer         26    86.550430   134        66 M2,M3,M4,M5,M6,M7  u_gather.u_credit_s4.ctrl_out[0]$_DFF_P_/QN -> u_sequencer.credit_count[8]$_SDFF_PN0_/D
+     bus_plan: FAIL: credit s4-sequencer: setup slack 86.550430 ps, below the 94.3 ps budget
+
+  The credit return's last segment, from its fourth station to the
+  sequencer's credit counter, now also carries the saturation flags to
+  the register file; its worst path, into the credit count, has +86.6 ps of
+  setup slack, 7.7 ps short of the segment budget.
+- Flat timing failed on hold (build/flat/timing/summary.txt)::
+
+     mode   corner   setup_ps     tns_ps    hold_ps      into_ps       out_ps   between_ps
+     func   slow        7.77       0.00      19.45        235.1        488.7         none
+     func   fast      284.47       0.00      -4.10        567.8        687.8         none
+     shift  slow      713.54       0.00     -30.04       4442.1       4524.6       9388.2
+     shift  fast      833.16       0.00     -13.03       4647.4       4698.4       9602.6
+
+  Setup is met in both modes (the sticky path of run top-13 is gone).
+  The func hold miss at FF is the one that sign-off gives, u_in_p0_s1 to
+  u_in_p0_s2.ctrl_out (-4.1 ps). The shift miss is scan_in[4] into
+  u_phasor_gen.far_value[13]/SI, -30.0 ps at SS flat against -19.4 ps at
+  sign-off with the partitions as views. No path that crosses a
+  partition's boundary misses.
