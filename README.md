@@ -46,7 +46,7 @@ test, and CI runs coverage at both levels.
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
 | Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-8 sign-off |
 | Clock, top | port registers within 47 ps | 30.5 ps at SS: met; clock slew 118.9 ps at TT on 3 pins of one leaf net: missed (limit 60 ps) | top-15 sign-off |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.6% | sign-off coverage runs |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.9% (one line and one branch in rtl/mdx_phasor_rom.sv) | part-8, top-15 sign-off |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst |
 | Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-8, top-15 |
 | Slew | 0.32 ns | partition met; top 16 pins up to 0.438 ns at SS: missed (29 up to 0.411 ns in top-13) | part-8, top-15 |
