@@ -1,8 +1,9 @@
 # Own checks on the final databases, and the whole sign-off
 
-# Each level's final database is its ECO's.
+# Each level's final database is its last ECO's: the partition's swap ECO,
+# the top's ECO with new cells and routes after its swap ECO.
 MDX_PART_FINAL ?= $(MDX_PART_ECO)
-MDX_TOP_FINAL ?= $(MDX_TOP_ECO)
+MDX_TOP_FINAL ?= $(MDX_TOP_FIX)
 CHECK_WORK = $(CURDIR)/build/checks
 
 .PHONY: layout-report scan-enable scan-flush-part scan-flush-top flat-timing bus-plan xprop own-checks signoff signoff-part signoff-top
@@ -78,6 +79,7 @@ signoff-top:
 	$(MAKE) --no-print-directory mdx_top-grt
 	$(MAKE) --no-print-directory mdx_top-finish
 	$(MAKE) --no-print-directory mdx_top-eco
+	$(MAKE) --no-print-directory mdx_top-fix
 	signoff run signoff/mdx_top.toml -j 8 --record
 
 signoff:

@@ -13,7 +13,7 @@ MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 MDX_TOP_RESULTS = $(MDX_TOP_WORK)/results/asap7/mdx_top/base
 
-.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-bumps mdx_top-place mdx_top-cts mdx_top-grt mdx_top-route mdx_top-finish mdx_top-eco mdx_top-check mdx_top-early mdx_top-clean ci
+.PHONY: mdx_top-standin mdx_top-synth mdx_top-floorplan mdx_top-bumps mdx_top-place mdx_top-cts mdx_top-grt mdx_top-route mdx_top-finish mdx_top-eco mdx_top-fix mdx_top-check mdx_top-early mdx_top-clean ci
 
 # Write the stand-in partition views, used until the partition flow has its abstract
 mdx_top-standin:
@@ -71,6 +71,30 @@ mdx_top-eco:
 	test -f $(MDX_TOP_ECO)/6_1_fill.odb
 	$(MDX_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(MDX_TOP_ECO)/6_1_fill.sdc $(MDX_TOP_ECO)/6_final.sdc
+
+# ECO with new cells and new routes on the swap ECO's routed database, then
+# the final report and GDS of its variant: the edits and incremental global
+# routing (flow/common/eco_route.tcl), the untouched nets frozen
+# (flow/common/eco_freeze.py), detailed routing of the touched nets
+# (flow/common/eco_detail_route.tcl), the frozen nets given their wires back
+# (flow/common/eco_restore.py), fillers and timing (flow/common/eco_finish.tcl)
+MDX_TOP_FIX = $(MDX_TOP_WORK)/results/asap7/mdx_top/fix
+ECO_UNFREEZE_NETS := $(shell sed -n 's/^export ECO_UNFREEZE_NETS = //p' flow/mdx_top/config.mk)
+MDX_TOP_FIX_RUN = $(MDX_TOP_ORFS) NUM_CORES=$(MDX_TOP_ROUTE_CORES) FLOW_VARIANT=fix ECO_SOURCE=$(MDX_TOP_ECO)
+mdx_top-fix:
+	$(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_fix run
+	test -f $(MDX_TOP_FIX)/5_fix_edit.odb
+	ECO_ODB_IN=$(MDX_TOP_FIX)/5_fix_edit.odb ECO_ODB_OUT=$(MDX_TOP_FIX)/5_fix_frozen.odb ECO_UNFREEZE_NETS="$(ECO_UNFREEZE_NETS)" \
+	  openroad -no_splash -python -exit flow/common/eco_freeze.py
+	$(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_fix_route run
+	test -f $(MDX_TOP_FIX)/5_fix_routed.odb
+	ECO_SOURCE_ODB=$(MDX_TOP_ECO)/6_final.odb ECO_ODB_IN=$(MDX_TOP_FIX)/5_fix_routed.odb \
+	  ECO_ODB_OUT=$(MDX_TOP_FIX)/5_fix_restored.odb ECO_UNFREEZE_NETS="$(ECO_UNFREEZE_NETS)" \
+	  openroad -no_splash -python -exit flow/common/eco_restore.py
+	$(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_finish.tcl RUN_LOG_NAME_STEM=5_fix_finish run
+	test -f $(MDX_TOP_FIX)/6_1_fill.odb
+	$(MDX_TOP_FIX_RUN) do-6_report do-gds
+	cp $(MDX_TOP_FIX)/6_1_fill.sdc $(MDX_TOP_FIX)/6_final.sdc
 
 # Hold the placed top to its floorplan
 mdx_top-check:

@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 base = "build/flow_top/results/asap7/mdx_top/base"
-flow = "build/flow_top/results/asap7/mdx_top/eco"
+flow = "build/flow_top/results/asap7/mdx_top/fix"
 part_views = "build/flow_part/views"
 
 [files]

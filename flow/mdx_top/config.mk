@@ -144,3 +144,56 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 # swaps took the slew misses from 29 pins to 8.
 export ECO_DATA_SLEW_PS = 300
 export ECO_SETUP_SLACK_PS = 5
+
+# ECO with new cells and new routes (flow/common/eco_route.tcl), on the
+# swap ECO's database
+# Run top-15 left, after the swaps: func hold -4.1 ps at FF on one station
+# register and -11.3 ps at FF (-17.6 ps at SS) on scan_in[4] to
+# u_phasor_gen.far_value[13]/SI; slew over 0.32 ns at SS on 16 pins, on
+# hops from the spine to a station and on two QN pins that drive a scan
+# input beside them and a repeater 74 um away; clock slew of 118.9 ps at TT
+# on two registers 98 um south of their leaf's buffer; and one short on M2
+# between net5723 and net5731, two 206 um hops that run along the south
+# edge of u_part4 in the strip that its abstract leaves free of obstructions.
+export ECO_HOLD_MARGIN_PS = 5
+# The project's flat timing gave scan_in[4] to far_value[13]/SI 10.6 ps
+# less hold slack at SS than sign-off (-30.0 against -19.4 ps, run top-15):
+# paths from the scan inputs get a wider margin. Their setup is timed only
+# in shift, at 10 ns. The resets stay out: a buffer before a synchroniser's
+# first stage gains nothing, since func times no hold from them.
+export ECO_HOLD_PORT_MARGIN_PS = 20
+export ECO_HOLD_PORTS = scan_in*
+# A register behind a new clock buffer gets this much more: the leaf net
+# that the buffer splits loses its extracted parasitics in the edit step,
+# and the fourth trial on run top-15 ended at -1.59 ps at FF on the
+# extracted routes (u_scatter.u_in_p6_s3.data_out[21] to
+# u_in_p6_s3.ctrl_out/SI), an endpoint that the edit step had timed above
+# its 5 ps margin; 15 ps more did not select it in a fifth trial
+export ECO_HOLD_CLOCK_EXTRA_PS = 30
+export ECO_HOLD_SETUP_GUARD_PS = 40
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# 10 ps under the 0.32 ns limit, for the difference between the flow's and
+# sign-off's extraction: at 300 ps, net4216 (304.6 ps, under the limit) got
+# a repeater whose wire shorted to VDD in the spine's congested west end in
+# a trial with the untouched nets frozen
+export ECO_FIX_SLEW_PS = 310
+export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
+export ECO_CLOCK_SPLIT_PS = 90
+export ECO_CLOCK_FAR_UM = 40
+export ECO_CLOCK_CELL = BUFx4_ASAP7_75t_L
+# The bus plan's budget is 94.3 ps a segment; the credit return's last
+# segment had 86.6 ps on run top-15
+export ECO_SEGMENT_SLACK_PS = 100
+# The two hops that ran along u_part4's south edge on M2 go over it on M6,
+# 2 um inside the core: the partition's abstract closes M1 to M5 and leaves
+# M6 open. net4206, from the west zone to its new repeater in the spine,
+# shorted to VDD on M4 at (73.04, 108.26) um, in the spine's congested west
+# end, in the trial with the untouched nets frozen; it goes on M6 too.
+export ECO_REROUTE_NETS = net5723 net5731 net4206
+export ECO_REROUTE_LAYER = M6
+export ECO_REROUTE_OFFSET_UM = 2.0
+export ECO_EDGE_CLOSE_UM = 0.5
+# Left for the router to move: in the trial with every untouched net frozen,
+# the new nets net3332 (hold buffer) and net6202 (repeater) kept shorts on
+# M2 with these two in the spine's west end
+export ECO_UNFREEZE_NETS = net5281 net3209
