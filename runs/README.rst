@@ -260,6 +260,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0 (sign-off DRC); 1 routing short
      - 3,317 (cell area, sign-off)
      - mdx_top-route
+   * - top-15 fix
+     - mdx_top (top-15's swap ECO, then the routed ECO with new cells, variant fix)
+     - GDS, SIGNOFF PASS
+     - +7.1 (sign-off, func)
+     - 0
+     - +5.1 (sign-off, shift, FF); +7.2 (func, FF)
+     - 37 (unchanged, before the ECO)
+     - 0 (sign-off DRC, routing, LVS)
+     - 3,321 (cell area, sign-off)
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

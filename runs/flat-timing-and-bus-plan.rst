@@ -490,3 +490,37 @@ failed on flat-timing and bus-plan; the other five passed.
   u_phasor_gen.far_value[13]/SI, -30.0 ps at SS flat against -19.4 ps at
   sign-off with the partitions as views. No path that crosses a
   partition's boundary misses.
+
+Own checks on run top-15's routed ECO with new cells (variant fix)
+------------------------------------------------------------------
+
+``make own-checks`` ran on the top's new final database, run top-15's
+variant fix (flow/common/eco_route.tcl and the steps after it), with
+part-8's ECO database for the partition; log
+build/logs/own_checks_top15fix.log. Every check passed.
+
+- Layout report: passed. SLVT 2.1% at the top (410 of 19,921 cells;
+  2.0% before the ECO), 12.3% in the partition. clk reaches the top's
+  4,056 registers between 357.4 and 701.4 ps at SS (mean 653.4 ps).
+- Scan enable and scan flush: passed at both levels.
+- Four-state reset check: passed at both levels.
+- Bus plan: passed, every segment at least 94.3 ps. The credit return's
+  last segment, 86.6 ps before, has 221.2 ps after the ECO's SLVT swaps
+  of 11 cells along its worst path (the buffers and gates into
+  u_sequencer.credit_count[8]); its worst path now ends at
+  credit_count[9]::
+
+     s4-sequencer         26   221.226486   135        66 M2,M3,M4,M5,M6,M7  u_gather.u_credit_s4.ctrl_out[0]$_DFF_P_/QN -> u_sequencer.credit_count[9]$_SDFF_PN1_/D
+     bus_plan: PASS, every segment at least 94.3 ps
+
+- Flat timing: passed (build/flat/timing/summary.txt)::
+
+     mode   corner   setup_ps     tns_ps    hold_ps      into_ps       out_ps   between_ps
+     func   slow        7.09       0.00      29.64        275.7        488.7         none
+     func   fast      284.79       0.00       7.20        584.7        687.8         none
+     shift  slow      713.56       0.00      30.85       4442.2       4524.6       9388.2
+     shift  fast      833.17       0.00      10.66       4647.6       4698.3       9602.6
+
+  The shift hold of scan_in[4] into u_phasor_gen.far_value[13]/SI, -30.0
+  ps flat before, is met: the ECO put four hold buffers before that scan
+  input, against a 20 ps margin for paths from the scan inputs.

@@ -492,6 +492,27 @@ proc eco_match_any { name patterns } {
 set hold_clock_extra [eco_env ECO_HOLD_CLOCK_EXTRA_PS]
 set hold_query [expr { max($hold_margin + $hold_clock_extra, $hold_port_margin) }]
 set hold_added 0
+# The scan inputs of registers behind a new clock buffer: the buffer moves
+# their capture clock later by more than this step can time, since the leaf
+# net that it splits loses its extracted parasitics here (run top-15's
+# fourth and fifth trials ended at -1.59 ps at FF on the extracted routes,
+# u_scatter.u_in_p6_s3.data_out[21] to u_in_p6_s3.ctrl_out/SI, an endpoint
+# timed here above every margin). A scan input is timed for setup only in
+# shift, at 10 ns, so each gets one hold buffer.
+foreach name $clock_new_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set scan_in [[$iterm getInst] findITerm SI]
+    if { $scan_in == "NULL" || [$scan_in getNet] == "NULL" } {
+      continue
+    }
+    eco_insert $hold_cell [list $scan_in] [eco_center [$iterm getInst]] eco_hold \
+      "scan input behind the new clock buffer on $name"
+    incr hold_added
+  }
+}
 for { set round 1 } { $round <= 4 } { incr round } {
   set endpoints [dict create]
   foreach corner $::env(CORNERS) {

@@ -12,20 +12,17 @@ stations.
 
 ![Placed top (above) and one placed partition (below, same scale): partitions and RAMs dark grey, FFT blue, target store orange, output gather green, input scatter red, broadcast purple, canceller brown, tile buffer pink, rotator cyan, other logic light grey](runs/layout-placed.png)
 
-![Routed top, run top-15 (its ECO variant), from its GDS with the partitions merged](runs/mdx_top-routed.png)
+![Routed top, run top-15 after its routed-database ECO with new cells (variant fix), from its GDS with the partitions merged](runs/mdx_top-routed.png)
 
 ![Routed partition, run part-8: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
 
-The design is **not signed off**. Both levels were rebuilt from the
-sources to GDS with the committed flow and fully signed off in both
-modes. The partition, run part-8 (run part-7's routes through the ECO with
-data-driver swaps), is signed off: SIGNOFF PASS mdx_part. The top, run
-top-15 on the current revision (its ECO variant), meets setup at every
-corner, and misses slew on 16 pins, hold by 4.1 ps in func at FF on one
-station register and by 19.4 ps in shift on one scan input from a port,
-clock slew on 3 pins of one leaf net, and has one short on M2 at the
-core's south edge, which routing and LVS both report. The open items
-are listed below and in signoff/pending, each with its figure.
+Both levels are signed off at their targets, in both modes, with the
+committed flow rebuilt from the sources to GDS. The partition, run part-8
+(run part-7's routes through the ECO with data-driver swaps): SIGNOFF PASS
+mdx_part. The top, run top-15 on the current revision through its two
+scripted ECO stages on the routed database (threshold swaps, then new
+cells and routes, variant fix): SIGNOFF PASS mdx_top. signoff/pending is
+empty.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
 freeze, an RTL change needs a reason from a report, a review or a failing
@@ -36,24 +33,24 @@ test, and CI runs coverage at both levels.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Main clock, routed partition, every corner, both modes | setup and hold >= 0 at 943 ps | setup +13.6 ps at SS, hold +0.9 ps | part-8, runs/mdx_part-route.rst |
-| Main clock, routed top, every corner, both modes | setup and hold >= 0 | setup +7.8 ps at SS: met (-49.5 ps in top-13); func hold -4.1 ps at FF on 1 endpoint (u_scatter.u_in_p0_s1 to u_in_p0_s2.ctrl_out); shift hold -19.4 ps at SS on 1 endpoint (scan_in[4] to u_phasor_gen.far_value[13]/SI; -11.7 ps at FF, 3 endpoints) | top-15, runs/mdx_top-route.rst |
+| Main clock, routed top, every corner, both modes | setup and hold >= 0 | met: setup +7.1 ps at SS; hold +7.2 ps func and +5.1 ps shift, both at FF (func -4.1 ps and shift -19.4 ps before the routed ECO) | top-15 variant fix, runs/mdx_top-route.rst |
 | Cycles per column (bench_column_cycles) | 6,400 | 4,609 | bench run `workload`, runs/bench-and-mutants.rst |
 | Transport, west edge to partition register and partition to east edge | 5 and 4 stages, same for all eight | 5 and 4 stages at every partition pin (top unit bench); gate-level runs of the routed top pass 16 of 16 | top-9 sign-off |
 | Partition cells (synthesised) | 56,000 | 52,826 | part-5 |
 | Top cells (synthesised) | 28,000 | 12,659 | top-9 |
 | Top global routing | no overflow | 37 gcells one or two tracks over at the spine's west end after the repair passes (0 before repair); 0 in top-8 to top-13 | top-15 |
-| SLVT share, partition | 28% | 12.3% routed (scripts/report_layout.tcl, run part-8); top 2.0% | part-8, top-15 |
+| SLVT share, partition | 28% | 12.3% routed (scripts/report_layout.tcl, run part-8); top 2.1% | part-8, top-15 variant fix |
 | Channels between partitions, spine | 10 um | 9.97 um, 9.99 um | top floorplan |
 | Clock, partition | slew 60 ps at TT; port registers within 47 ps | slew 38.9 ps: met (84.8 ps in part-6); port skew 13.4 ps | part-8 sign-off |
-| Clock, top | port registers within 47 ps | 30.5 ps at SS: met; clock slew 118.9 ps at TT on 3 pins of one leaf net: missed (limit 60 ps) | top-15 sign-off |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.9% (one line and one branch in rtl/mdx_phasor_rom.sv) | part-8, top-15 sign-off |
+| Clock, top | port registers within 47 ps | port skew met; clock slew met at TT (118.9 ps on 3 pins before the routed ECO split two leaves) | top-15 variant fix sign-off |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.9% (one line and one branch in rtl/mdx_phasor_rom.sv) | part-8, top-15 variant fix sign-off |
 | Mutants | 85% and 70% | top draw 27 of 30 and 17 of 20; partition draw all caught | runs/bench-and-mutants.rst |
-| Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-8, top-15 |
-| Slew | 0.32 ns | partition met; top 16 pins up to 0.438 ns at SS: missed (29 up to 0.411 ns in top-13) | part-8, top-15 |
-| Power, workload at TT | | partition 59.4 mW; top 489.3 mW (estimate: typical-only RAM views) | part-8, top-15 |
-| DRC, LVS, routing | clean | partition clean; top DRC clean, one short on M2 (net5723 to net5731 at 647.3, 1.125 um) in routing and LVS (5 violations on net5811 in top-13) | part-8, top-15 |
-| Bus segment setup slack | 94.3 ps | credit s4 to sequencer 86.6 ps: missed; every other segment at least 94.3 ps | top-15, runs/flat-timing-and-bus-plan.rst |
-| Full sign-off | SIGNOFF PASS | partition PASS; top FAIL (lvs, clocks; open: routing, slack, electrical) | part-8, top-15 |
+| Static IR drop | 1% partition, 2% top | partition 0.71%; top 1.68% | part-8, top-15 variant fix |
+| Slew | 0.32 ns | met at both levels (top: 16 pins up to 0.438 ns at SS before the routed ECO's repeaters and M6 guides) | part-8, top-15 variant fix |
+| Power, workload at TT | | partition 59.4 mW; top 489.3 mW (estimate: typical-only RAM views) | part-8, top-15 variant fix |
+| DRC, LVS, routing | clean | clean at both levels (the top's one M2 short of top-15 is gone: both hops route on M6) | part-8, top-15 variant fix |
+| Bus segment setup slack | 94.3 ps | every segment at least 94.3 ps (credit s4 to sequencer 221.2 ps, 86.6 ps before the routed ECO's swaps) | top-15 variant fix, runs/flat-timing-and-bus-plan.rst |
+| Full sign-off | SIGNOFF PASS | partition PASS; top PASS | part-8, top-15 variant fix |
 
 The RAMs have typical-only timing views, so every path through them and
 their power are estimates.
@@ -86,10 +83,11 @@ Python 3 with numpy runs the model.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: sign-off of design, bench and coverage at both levels, mutants at the top, the partition's flow through global placement with its checks, early sign-off at both levels, and the floorplan checks |
-| `make signoff` | Rebuilds both levels from the sources to GDS (partition, its ECO and views, then the top and its ECO), runs `signoff` on both with `--record`, and then the own checks; outside CI, a few hours |
+| `make signoff` | Rebuilds both levels from the sources to GDS (partition, its ECO and views, then the top, its swap ECO and its routed ECO with new cells), runs `signoff` on both with `--record`, and then the own checks; outside CI, a few hours |
 | `make own-checks` | Layout report, scan flush at both levels, flat timing, bus plan and the four-state reset check, on the final databases |
 | `make mdx_part-finish`, `make mdx_top-finish` | One level's flow to GDS; stages also as `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` |
-| `make mdx_part-eco`, `make mdx_top-eco` | The scripted ECO on a level's routed database (flow/common/eco.tcl), then its final report and GDS |
+| `make mdx_part-eco`, `make mdx_top-eco` | The scripted swap ECO on a level's routed database (flow/common/eco.tcl), then its final report and GDS |
+| `make mdx_top-fix` | The top's routed-database ECO with new cells and routes on the swap ECO's database (flow/common/eco_route.tcl, eco_freeze.py, eco_detail_route.tcl, eco_restore.py, eco_finish.tcl), then its final report and GDS; the top's final database |
 | `make mdx_part-views` | The partition's LEF, one Liberty view a corner (each in a session of its own), GDS and mean register arrival, for the top |
 | `make cases`, `make model-test` | Bench cases from the reference model, and the model's own checks |
 
@@ -97,30 +95,20 @@ Build output goes to build/, which can be a link to a cache folder.
 
 ## Status
 
-Run part-8 signed off the partition (SIGNOFF PASS, 27 passed): the
-routed-database ECO with data-driver swaps cleared run part-7's one slew
-pin. Run top-15 carried the top's current revision to GDS and a full
-sign-off (SIGNOFF FAIL mdx_top, 24 passed). The revision pipelines the
-saturation flags through the credit return (the RTL change after freeze
-that run top-13's setup miss called for), holds both resets at 1 in
-shift, buffers short scan inputs after the hold repair, and signs off the
-top's ECO variant. Its global-route step routes every net again after
-each repair pass, since the incremental routing stalled in every attempt
-of run top-14; the step took 97 minutes and left 37 gcells one or two
-tracks over at the spine's west end, and detailed routing took 2 h 30 min
-to one short (runs/mdx_top-route.rst).
-
-Against top-13, setup is met (+7.8 ps at SS), the reg_rst_n shift hold
-is gone, slew misses fell from 29 to 16 pins, and levels now passes with
-the partition signed off. Open, each with its figure in signoff/pending:
-slew on 16 pins (up to 0.438 ns at SS), func hold -4.1 ps at FF on one
-station register, shift hold -19.4 ps at SS on one scan input fed from
-scan_in[4], clock slew of 118.9 ps at TT on one leaf net of channel c2's
-output stations that runs 98 um across the spine, and one short on M2 at
-the core's south edge (routing and LVS). The own checks
-(runs/flat-timing-and-bus-plan.rst) add the credit return's last segment
-at 86.6 ps against the 94.3 ps segment budget, and flat hold of -30.0 ps
-in shift on the same scan input.
+Run part-8 signed off the partition (SIGNOFF PASS, 27 passed). Run top-15
+carried the top's current revision to GDS: its global-route step routes
+every net again after each repair pass, and detailed routing took 2 h 30
+min to one short. The swap ECO (flow/common/eco.tcl) then met setup, and
+the routed-database ECO with new cells and routes (`make mdx_top-fix`,
+runs/mdx_top-route.rst) cleared what the swaps could not: 12 hold
+buffers, 10 slew repeaters, 2 clock buffers that split two leaves at the
+spine, 11 SLVT swaps on the credit return's last segment, and M6 guides
+for the two south-edge hops that shorted and for one west-zone hop.
+During its detailed routing every untouched net is frozen as fixed
+shapes and gets its own wire back afterwards; the step routed the 47
+touched nets in 6 min 38 s to no violation. The full sign-off of that
+database passes (SIGNOFF PASS mdx_top), and every own check passes
+(runs/flat-timing-and-bus-plan.rst).
 
 ## Known weaknesses
 
@@ -131,9 +119,11 @@ in shift on the same scan input.
   ns in run top-13 with the wire length bound, 0.438 ns in run top-15).
   Repeaters that repair puts over a partition are moved to the nearest
   row, which leaves the hop as long as before. A wide routing rule on the
-  hops did not help on the global routes. Meeting 0.32 ns needs repeater
-  sites inside the partitions under the lanes, or stations less than
-  about 150 um apart.
+  hops did not help on the global routes. Run top-15 meets 0.32 ns only
+  through the routed ECO's repeaters at the spine and its M6 guides; the
+  flow before the ECO does not, and a new run relies on the ECO again.
+  Repeater sites inside the partitions under the lanes, or stations less
+  than about 150 um apart, would remove the need.
 - The top's clock chains set each register group's mean arrival, and a
   leaf of a chain's tree can still come early: u_gather.u_credit_s1 was
   62 ps before the port registers' mean in run top-11. The flow now adds
@@ -180,16 +170,38 @@ in shift on the same scan input.
   the buses, and the repair passes take 21 to 27 minutes each. Detailed
   routing of top-15 then took 2 h 30 min and left one short.
 - hold_scan.tcl buffers scan inputs fed by registers; a scan input fed
-  from a port, scan_in[4] into u_phasor_gen.far_value[13], still misses
-  shift hold by 19.4 ps at sign-off (30.0 ps flat) in run top-15.
+  from a port, scan_in[4] into u_phasor_gen.far_value[13], missed shift
+  hold by 19.4 ps at sign-off (30.0 ps flat) in run top-15 until the
+  routed ECO put four hold buffers before it.
 - The tree builder put output-station registers of channel c2 from both
   rows on one leaf net (clknet_2_2__leaf_clk_regs_c2u_out): its buffer is
   in the north half and two of its registers 98 um south, across the
-  spine, at 118.9 ps of clock slew (run top-15). The leaf split that the
-  partition uses round its RAMs is not applied to the top's channels.
+  spine, at 118.9 ps of clock slew (run top-15). The routed ECO splits
+  such leaves after routing; the clock-tree step itself still does not.
 - The credit return's last segment, from its fourth station to the
-  sequencer, misses the 94.3 ps segment budget by 7.7 ps since it also
-  carries the saturation flags (bus plan, run top-15).
+  sequencer, had 86.6 ps against the 94.3 ps segment budget in run top-15
+  since it also carries the saturation flags; it meets the budget only
+  through the routed ECO's SLVT swaps (221.2 ps).
+- The routed ECO with new cells (make mdx_top-fix) times its edits on the
+  source's parasitics: a net it changes loses them until the new routes
+  are extracted, so the hold margin is blind behind a new clock buffer.
+  Each scan input behind one gets a hold buffer for that reason (run
+  top-15's fourth and fifth trials ended at -1.59 ps at FF there). Its
+  settings name nets of run top-15's database (ECO_REROUTE_NETS,
+  ECO_UNFREEZE_NETS), so a new routed top needs them read again.
+- In one OpenROAD session, extraction before writing the database left
+  every wire without its min-area patches (run top-15's ECO trials 1 and
+  4: 13,928 Min_Area shapes on M2 at sign-off). The ECO steps write
+  before they extract; the cause inside the tools was not traced.
+- The partition's abstract (mdx_part.lef) closes M1 to M5 from 0.139 um
+  above its south edge and 1.08 um inside its west edge, not over its
+  whole outline. Top routing used the strip at the south edge on M2 in run
+  top-15 (the short, and 206 um hops at 0.33 to 0.35 ns of slew); the
+  routed ECO moved those two nets to M6, but the flow before it can use
+  the strip again.
+- Incremental global routing did not honour the ECO's region adjustments
+  (ECO_EDGE_CLOSE_UM) in run top-15's first trial; the nets routed again
+  get guides of their own instead.
 - Scan flush simulation is zero-delay and two-state; shift timing is left to
   the shift mode of sign-off.
 - The func scan false paths rest on scan_en reaching every scan
