@@ -5,7 +5,7 @@ include flow/common/dont_use.mk
 
 # Runs repeat exactly only at one thread count
 MDX_TOP_CORES ?= 4
-MDX_TOP_ROUTE_CORES ?= 8
+MDX_TOP_ROUTE_CORES ?= 12
 MDX_TOP_WORK ?= $(CURDIR)/build/flow_top
 MDX_TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/config.mk \

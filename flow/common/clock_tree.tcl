@@ -207,11 +207,26 @@ proc mdx_segment_crosses { x0 y0 x1 y1 box } {
 # its leaf buffer crosses a macro moves to a new buffer of
 # the same cell, placed at those registers' centre and fed from the net
 # above the leaf buffer, which the router holds to the clock layers.
+#
+# Across a line (CTS_SPLIT_ACROSS_Y_UM, the top's spine centre): a register
+# on the other side of the line from its leaf buffer and more than
+# CTS_SPLIT_ACROSS_MIN_UM from it in y moves the same way. The top's tree
+# builder clustered output stations of both rows of a channel on one leaf
+# (clknet_2_2__leaf_clk_regs_c2u_out of run top-15: buffer at y = 154 um,
+# two registers at y = 56 um, 118.9 ps of clock slew at TT against the 60 ps
+# limit). The macro test is on with CTS_SPLIT_LEAVES = 1, the line test
+# whenever CTS_SPLIT_ACROSS_Y_UM is set.
 proc mdx_cts_split_leaves { } {
   set halo 0
   set boxes {}
+  set across_y ""
+  if { [info exists ::env(CTS_SPLIT_ACROSS_Y_UM)] && $::env(CTS_SPLIT_ACROSS_Y_UM) != "" } {
+    set across_y [dbu_um $::env(CTS_SPLIT_ACROSS_Y_UM)]
+    set across_min [dbu_um $::env(CTS_SPLIT_ACROSS_MIN_UM)]
+  }
+  set by_macro [expr { [info exists ::env(CTS_SPLIT_LEAVES)] && $::env(CTS_SPLIT_LEAVES) }]
   foreach inst [[mdx_block] getInsts] {
-    if { [[$inst getMaster] isBlock] } {
+    if { $by_macro && [[$inst getMaster] isBlock] } {
       set box [$inst getBBox]
       lappend boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
         [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
@@ -242,6 +257,10 @@ proc mdx_cts_split_leaves { } {
       set box [$inst getBBox]
       set sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
       set sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      if { $across_y != "" && ($sy - $across_y) * ($dy - $across_y) < 0 && abs($sy - $dy) > $across_min } {
+        lappend far [list $iterm $sx $sy]
+        continue
+      }
       foreach macro $boxes {
         if { [mdx_segment_crosses $dx $dy $sx $sy $macro] } {
           lappend far [list $iterm $sx $sy]
@@ -271,12 +290,12 @@ proc mdx_cts_split_leaves { } {
     set cy [expr { $cy / [llength $far] }]
     $buffer setLocation [expr { int($cx) }] [expr { int($cy) }]
     $buffer setPlacementStatus PLACED
-    puts "mdx_cts: [llength $far] registers of [$net getName] across a macro moved to $name\
+    puts "mdx_cts: [llength $far] registers of [$net getName] across a macro or the line moved to $name\
       at ([format %.2f [expr { $cx / 1000.0 }]], [format %.2f [expr { $cy / 1000.0 }]])"
     incr split
     incr moved [llength $far]
   }
-  puts "mdx_cts: $split leaf nets split round macros, $moved registers moved"
+  puts "mdx_cts: $split leaf nets split round macros or across the line, $moved registers moved"
   return $split
 }
 
@@ -303,7 +322,8 @@ proc dbu_um { value } {
 }
 
 proc mdx_cts_finish { } {
-  if { [info exists ::env(CTS_SPLIT_LEAVES)] && $::env(CTS_SPLIT_LEAVES) } {
+  if { ([info exists ::env(CTS_SPLIT_LEAVES)] && $::env(CTS_SPLIT_LEAVES)) ||
+       ([info exists ::env(CTS_SPLIT_ACROSS_Y_UM)] && $::env(CTS_SPLIT_ACROSS_Y_UM) != "") } {
     mdx_cts_split_leaves
   }
   mdx_cts_hang_macros

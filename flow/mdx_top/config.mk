@@ -66,6 +66,9 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 # Routing obstructions on M1 to M5 in the edge strips over the partitions
 # (flow/mdx_top/pdn.tcl): on from run top-12, off in runs top-11 and before
 export TOP_EDGE_BLOCKAGE ?= 1
+# ... and this far into each partition, over the sliver along its outer
+# edge that its abstract leaves open (from run top-16; 0 before)
+export TOP_EDGE_INSET_UM ?= 0.5
 
 # Routing layers M1 to M7, supply mesh on M8 and M9
 export MIN_ROUTING_LAYER = M2
@@ -130,6 +133,13 @@ export TOP_CLOCK_DELAY_STAGES = 4
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
+# Leaf registers on the other side of the spine's centre line from their
+# leaf buffer, more than 40 um from it in y, move to a buffer of their own
+# (flow/common/clock_tree.tcl, mdx_cts_split_leaves; from run top-16). Run
+# top-15's tree had six such leaves after the tree step, and one ended at
+# 118.9 ps of clock slew at TT; its routed ECO split two at the spine.
+export CTS_SPLIT_ACROSS_Y_UM = $(shell python3 -c 'print(f"{$(TOP_EDGE_MARGIN) + $(word 2,$(PART_SIZE) 0) + $(TOP_SPINE) / 2:.3f}")' 2>/dev/null)
+export CTS_SPLIT_ACROSS_MIN_UM = 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl

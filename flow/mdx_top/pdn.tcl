@@ -139,17 +139,24 @@ add_pdn_connect -grid {code_table} -layers {M5 M6}
 # On by default (TOP_EDGE_BLOCKAGE = 1): a trial of run top-11's revision
 # with it had no slew or capacitance violation left after repair at global
 # routing, against 50 without it.
+# The obstructions reach TOP_EDGE_INSET_UM into each partition as well:
+# the partition's abstract obstructs M1 to M5 only from 0.139 um inside its
+# outer edge, and run top-15's one short (net5723 to net5731 on M2 at
+# y = 1.125 um, 0.045 um inside u_part4) lay in that sliver. The
+# partition's pins lie on its spine edge and its supply pins start 1.071 um
+# inside the outer edge, so the inset covers no pin.
 set obstructed 0
 set die [$block getDieArea]
+set inset [expr { round([expr { [info exists ::env(TOP_EDGE_INSET_UM)] ? $::env(TOP_EDGE_INSET_UM) : 0 }] * [$block getDbUnitsPerMicron]) }]
 foreach inst [$block getInsts] {
   if { !$::env(TOP_EDGE_BLOCKAGE) || [$inst getMaster] != $part_master } {
     continue
   }
   set box [$inst getBBox]
   if { [$box yMax] == $core_y1 } {
-    set strip [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    set strip [list [$box xMin] [expr { [$box yMax] - $inset }] [$box xMax] [$die yMax]]
   } elseif { [$box yMin] == $core_y0 } {
-    set strip [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    set strip [list [$box xMin] [$die yMin] [$box xMax] [expr { [$box yMin] + $inset }]]
   } else {
     continue
   }
