@@ -78,18 +78,43 @@ mdx_top-eco:
 # (flow/common/eco_freeze.py), detailed routing of the touched nets
 # (flow/common/eco_detail_route.tcl), the frozen nets given their wires back
 # (flow/common/eco_restore.py), fillers and timing (flow/common/eco_finish.tcl)
-MDX_TOP_FIX = $(MDX_TOP_WORK)/results/asap7/mdx_top/fix
-ECO_UNFREEZE_NETS := $(shell sed -n 's/^export ECO_UNFREEZE_NETS = //p' flow/mdx_top/config.mk)
-MDX_TOP_FIX_RUN = $(MDX_TOP_ORFS) NUM_CORES=$(MDX_TOP_ROUTE_CORES) FLOW_VARIANT=fix ECO_SOURCE=$(MDX_TOP_ECO)
+# Up to MDX_TOP_FIX_PASSES passes of the first three steps: after each
+# pass's detailed routing, flow/common/eco_violations.py reads its
+# violations and lists nets to leave unfrozen or route again on M6 in the
+# next pass (fix_nets.txt in the variant's results); a pass with no
+# violation, or with nothing new to try, ends the loop. Each pass's logs are
+# kept with the pass number.
+MDX_TOP_FIX_VARIANT ?= fix
+MDX_TOP_FIX_PASSES ?= 4
+MDX_TOP_FIX = $(MDX_TOP_WORK)/results/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
+MDX_TOP_FIX_LOGS = $(MDX_TOP_WORK)/logs/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
+MDX_TOP_FIX_REPORTS = $(MDX_TOP_WORK)/reports/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
+MDX_TOP_FIX_RUN = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/config.mk \
+  WORK_HOME=$(MDX_TOP_WORK) NUM_CORES=$(MDX_TOP_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  FLOW_VARIANT=$(MDX_TOP_FIX_VARIANT) ECO_SOURCE=$(MDX_TOP_ECO)
 mdx_top-fix:
-	$(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_fix run
-	test -f $(MDX_TOP_FIX)/5_fix_edit.odb
-	ECO_ODB_IN=$(MDX_TOP_FIX)/5_fix_edit.odb ECO_ODB_OUT=$(MDX_TOP_FIX)/5_fix_frozen.odb ECO_UNFREEZE_NETS="$(ECO_UNFREEZE_NETS)" \
-	  openroad -no_splash -python -exit flow/common/eco_freeze.py
-	$(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_fix_route run
-	test -f $(MDX_TOP_FIX)/5_fix_routed.odb
+	set -e; lists=$(MDX_TOP_FIX)/fix_nets.txt; mkdir -p $(MDX_TOP_FIX) $(MDX_TOP_FIX_LOGS); : > $$lists; \
+	for pass in $$(seq 1 $(MDX_TOP_FIX_PASSES)); do \
+	  reroute="$$(sed -n 's/^reroute //p' $$lists | tr '\n' ' ')"; \
+	  unfreeze="$$(sed -n 's/^unfreeze //p' $$lists | tr '\n' ' ')"; \
+	  echo "mdx_top-fix: pass $$pass; routed again: $${reroute:-none}; left unfrozen: $${unfreeze:-none}"; \
+	  rm -f $(MDX_TOP_FIX)/5_fix_edit.odb $(MDX_TOP_FIX)/5_fix_routed.odb; \
+	  $(MDX_TOP_FIX_RUN) ECO_REROUTE_NETS="$$reroute" RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_fix run; \
+	  test -f $(MDX_TOP_FIX)/5_fix_edit.odb; \
+	  ECO_ODB_IN=$(MDX_TOP_FIX)/5_fix_edit.odb ECO_ODB_OUT=$(MDX_TOP_FIX)/5_fix_frozen.odb ECO_UNFREEZE_NETS="$$unfreeze" \
+	    openroad -no_splash -python -exit flow/common/eco_freeze.py; \
+	  $(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_fix_route run; \
+	  test -f $(MDX_TOP_FIX)/5_fix_routed.odb; \
+	  for log in 5_fix 5_fix_route; do cp $(MDX_TOP_FIX_LOGS)/$$log.log $(MDX_TOP_FIX_LOGS)/$$log.pass$$pass.log; done; \
+	  cp $(MDX_TOP_FIX_REPORTS)/5_fix_route_drc.rpt $(MDX_TOP_FIX_REPORTS)/5_fix_route_drc.pass$$pass.rpt; \
+	  status=0; ECO_ODB_IN=$(MDX_TOP_FIX)/5_fix_routed.odb ECO_DRC_RPT=$(MDX_TOP_FIX_REPORTS)/5_fix_route_drc.rpt \
+	    ECO_NET_LISTS=$$lists openroad -no_splash -python -exit flow/common/eco_violations.py || status=$$?; \
+	  if [ $$status = 0 ] || [ $$status = 4 ]; then break; fi; \
+	  if [ $$status != 3 ]; then echo "mdx_top-fix: eco_violations failed ($$status)"; exit 1; fi; \
+	done; \
+	echo "mdx_top-fix: passes done; left unfrozen: $${unfreeze:-none}"; \
 	ECO_SOURCE_ODB=$(MDX_TOP_ECO)/6_final.odb ECO_ODB_IN=$(MDX_TOP_FIX)/5_fix_routed.odb \
-	  ECO_ODB_OUT=$(MDX_TOP_FIX)/5_fix_restored.odb ECO_UNFREEZE_NETS="$(ECO_UNFREEZE_NETS)" \
+	  ECO_ODB_OUT=$(MDX_TOP_FIX)/5_fix_restored.odb ECO_UNFREEZE_NETS="$$unfreeze" \
 	  openroad -no_splash -python -exit flow/common/eco_restore.py
 	$(MDX_TOP_FIX_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_finish.tcl RUN_LOG_NAME_STEM=5_fix_finish run
 	test -f $(MDX_TOP_FIX)/6_1_fill.odb

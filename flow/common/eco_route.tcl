@@ -34,9 +34,10 @@
 #   sink, at the split point of the path from the driver to their centre;
 # - transport segments: SLVT swaps along the worst path of each bus-plan
 #   segment under ECO_SEGMENT_SLACK_PS of setup slack at the slow corner;
-# - ECO_REROUTE_NETS: two-pin nets whose wires are destroyed and routed
-#   again on ECO_REROUTE_LAYER, for a routing violation that detailed
-#   routing left.
+# - routed again on ECO_REROUTE_LAYER: two-pin nets whose slew stays over
+#   the limit for want of a row on their path (ECO_REROUTE_SLEW_LEFT), and
+#   the nets in ECO_REROUTE_NETS, which an earlier pass's detailed routing
+#   left with a violation (flow/common/eco_violations.py, flow/mdx_top.mk).
 # ECO_EDGE_CLOSE_UM closes global routing on M2 to M5 along the outer edge
 # of each hardened block at the core's edge, this far into the block: the
 # block's abstract leaves its outline's outer 0.139 um free of obstructions,
@@ -333,6 +334,7 @@ set repeater [eco_env ECO_REPEATER_CELL]
 set near [expr { 15 * $dbu }]
 set slew_added 0
 set slew_left {}
+set slew_no_row {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "SIGNAL" } {
     continue
@@ -389,6 +391,7 @@ foreach net [$block getNets] {
   set point [eco_split_point $from $to]
   if { $point == "" } {
     lappend slew_left "[$net getName] ($why, no row on the path from [eco_fmt $from] to [eco_fmt $to])"
+    lappend slew_no_row $net
     continue
   }
   eco_insert $repeater $far_loads $point eco_slew "$why, wire from [eco_fmt $from] to [eco_fmt $to] split"
@@ -567,9 +570,25 @@ for { set round 1 } { $round <= 4 } { incr round } {
 }
 
 # Nets to route again
-set reroute {}
+# Those named in ECO_REROUTE_NETS (the earlier passes' choices,
+# flow/common/eco_violations.py), and with ECO_REROUTE_SLEW_LEFT = 1 every
+# two-pin net whose slew stays over the limit because no row lies on its
+# path for a repeater: run top-15's two hops along u_part4's south edge
+# (332 and 346 ps at SS on M2), over the partition on M6.
+set reroute_names {}
 if { [info exists ::env(ECO_REROUTE_NETS)] } {
-  foreach name $::env(ECO_REROUTE_NETS) {
+  set reroute_names $::env(ECO_REROUTE_NETS)
+}
+if { [info exists ::env(ECO_REROUTE_SLEW_LEFT)] && $::env(ECO_REROUTE_SLEW_LEFT) } {
+  foreach net $slew_no_row {
+    if { [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 && [lsearch -exact $reroute_names [$net getName]] < 0 } {
+      lappend reroute_names [$net getName]
+    }
+  }
+}
+set reroute {}
+if { 1 } {
+  foreach name $reroute_names {
     set net [$block findNet $name]
     if { $net == "NULL" } {
       utl::error FLW 991 "eco_route: no net $name to route again"

@@ -194,16 +194,22 @@ export ECO_CLOCK_CELL = BUFx4_ASAP7_75t_L
 # The bus plan's budget is 94.3 ps a segment; the credit return's last
 # segment had 86.6 ps on run top-15
 export ECO_SEGMENT_SLACK_PS = 100
-# The two hops that ran along u_part4's south edge on M2 go over it on M6,
-# 2 um inside the core: the partition's abstract closes M1 to M5 and leaves
-# M6 open. net4206, from the west zone to its new repeater in the spine,
-# shorted to VDD on M4 at (73.04, 108.26) um, in the spine's congested west
-# end, in the trial with the untouched nets frozen; it goes on M6 too.
-export ECO_REROUTE_NETS = net5723 net5731 net4206
+# Two-pin hops whose slew stays over the limit for want of a row on their
+# path go over the partitions on M6, 2 um inside the core: the partition's
+# abstract closes M1 to M5 and leaves M6 open. In run top-15 these were
+# net5723 and net5731, two 206 um hops along u_part4's south edge on M2
+# (332 and 346 ps at SS), which also shorted there.
+export ECO_REROUTE_SLEW_LEFT = 1
 export ECO_REROUTE_LAYER = M6
 export ECO_REROUTE_OFFSET_UM = 2.0
 export ECO_EDGE_CLOSE_UM = 0.5
-# Left for the router to move: in the trial with every untouched net frozen,
-# the new nets net3332 (hold buffer) and net6202 (repeater) kept shorts on
-# M2 with these two in the spine's west end
-export ECO_UNFREEZE_NETS = net5281 net3209
+# Detailed-routing iterations of each ECO pass (flow/common/eco_detail_route.tcl)
+export ECO_DRT_END_ITERATION = 20
+# Nets routed again or left unfrozen after a pass's detailed routing left a
+# violation are chosen by flow/common/eco_violations.py, up to
+# MDX_TOP_FIX_PASSES passes (flow/mdx_top.mk). Run top-15's trials named
+# them by hand: net4206, from the west zone to its new repeater in the
+# spine, which shorted to VDD on M4 in the spine's congested west end, went
+# on M6 too, and net5281 and net3209 were left for the router to move,
+# since the new nets of a hold buffer and a repeater kept shorts on M2 with
+# them there.
