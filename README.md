@@ -186,9 +186,11 @@ database passes (SIGNOFF PASS mdx_top), and every own check passes
   source's parasitics: a net it changes loses them until the new routes
   are extracted, so the hold margin is blind behind a new clock buffer.
   Each scan input behind one gets a hold buffer for that reason (run
-  top-15's fourth and fifth trials ended at -1.59 ps at FF there). Its
-  settings name nets of run top-15's database (ECO_REROUTE_NETS,
-  ECO_UNFREEZE_NETS), so a new routed top needs them read again.
+  top-15's fourth and fifth trials ended at -1.59 ps at FF there). It
+  chooses the nets to route again on M6 or to leave unfrozen from its own
+  passes' violations (flow/common/eco_violations.py); the rules know
+  shorts between a routed and a frozen net and shorts to a supply, and a
+  short between two routed nets ends the passes with the violation left.
 - In one OpenROAD session, extraction before writing the database left
   every wire without its min-area patches (run top-15's ECO trials 1 and
   4: 13,928 Min_Area shapes on M2 at sign-off). The ECO steps write
