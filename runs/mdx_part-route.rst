@@ -472,3 +472,17 @@ signed off at its targets in run part-8.
 .. image:: mdx_part-routed.png
 
 The routed partition of run part-8 from its GDS (scripts/routed_png.py).
+
+Rebuild of run part-8 from the committed files
+----------------------------------------------
+
+The partition was built again from an empty work folder with the
+committed flow, eight threads, as ``make signoff-part`` does before its
+views (``make MDX_PART_WORK=<empty folder> mdx_part-finish mdx_part-eco``,
+09:07 to 10:56 on 2026-12-25, beside other runs). Its databases equal run
+part-8's byte for byte, by SHA-1: 1_synth, 2_floorplan, 3_place, 4_cts,
+5_1_grt, 5_2_route and 6_final of the base flow, and 6_final.odb, .def
+and .v of the ECO variant. The ECO variant's SPEF differs only in its
+*DATE line, and its GDS only in the library's and structures' time
+stamps (8,589,489 records, compared record by record with the dates left
+out). The views (``make mdx_part-views``) were not written again from it.
