@@ -153,7 +153,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 # 300 ps at the slow corner get the SLVT flavour: in the same trial 39
 # swaps took the slew misses from 29 pins to 8.
 export ECO_DATA_SLEW_PS = 300
-export ECO_SETUP_SLACK_PS = 5
+# Setup target of the swap rounds: 5 ps to run top-15 (+7.09 ps at
+# sign-off), 15 ps from run top-16 for a wider margin
+export ECO_SETUP_SLACK_PS = 15
 
 # ECO with new cells and new routes (flow/common/eco_route.tcl), on the
 # swap ECO's database
@@ -165,7 +167,11 @@ export ECO_SETUP_SLACK_PS = 5
 # on two registers 98 um south of their leaf's buffer; and one short on M2
 # between net5723 and net5731, two 206 um hops that run along the south
 # edge of u_part4 in the strip that its abstract leaves free of obstructions.
-export ECO_HOLD_MARGIN_PS = 5
+# 5 ps to run top-15, whose sign-off then read +5.14 ps at FF in shift; 10 ps
+# from run top-16. A dry run of the edit step on run top-15's database
+# listed 41 hold buffers in the first round at 10 ps, against 12 in all
+# four rounds at 5 ps.
+export ECO_HOLD_MARGIN_PS = 10
 # The project's flat timing gave scan_in[4] to far_value[13]/SI 10.6 ps
 # less hold slack at SS than sign-off (-30.0 against -19.4 ps, run top-15):
 # paths from the scan inputs get a wider margin. Their setup is timed only
