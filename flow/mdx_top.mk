@@ -91,7 +91,8 @@ MDX_TOP_FIX_LOGS = $(MDX_TOP_WORK)/logs/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
 MDX_TOP_FIX_REPORTS = $(MDX_TOP_WORK)/reports/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
 MDX_TOP_FIX_RUN = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/config.mk \
   WORK_HOME=$(MDX_TOP_WORK) NUM_CORES=$(MDX_TOP_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  FLOW_VARIANT=$(MDX_TOP_FIX_VARIANT) ECO_SOURCE=$(MDX_TOP_ECO)
+  FLOW_VARIANT=$(MDX_TOP_FIX_VARIANT) ECO_SOURCE=$(MDX_TOP_ECO) \
+  ECO_SOURCE_DRC=$(MDX_TOP_WORK)/reports/asap7/mdx_top/base/5_route_drc.rpt
 mdx_top-fix:
 	set -e; lists=$(MDX_TOP_FIX)/fix_nets.txt; mkdir -p $(MDX_TOP_FIX) $(MDX_TOP_FIX_LOGS); : > $$lists; \
 	for pass in $$(seq 1 $(MDX_TOP_FIX_PASSES)); do \

@@ -601,7 +601,40 @@ if { 1 } {
     lappend reroute $net
   }
 }
-puts "eco_route: $hold_added hold buffers, $slew_added repeaters, $clock_added clock buffers, $segment_swaps cells swapped to SLVT, [dict size $touched_nets] nets to route"
+# Nets that the source's detailed routing left with a violation
+# (ECO_SOURCE_DRC, the router's report of the routed database) are routed
+# again as touched nets: run top-15's one short (net5723 to net5731 on M2)
+# stayed through the swap ECO, which changes no wire.
+set source_drc_nets 0
+if { [info exists ::env(ECO_SOURCE_DRC)] && $::env(ECO_SOURCE_DRC) != "" } {
+  if { ![file exists $::env(ECO_SOURCE_DRC)] } {
+    utl::error FLW 996 "eco_route: no report $::env(ECO_SOURCE_DRC)"
+  }
+  set report [open $::env(ECO_SOURCE_DRC)]
+  foreach line [split [read $report] "\n"] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach token [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if { ![string match net:* $token] } {
+        continue
+      }
+      set name [string range $token 4 end]
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        utl::error FLW 997 "eco_route: no net $name of $::env(ECO_SOURCE_DRC)"
+      }
+      if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 || [dict exists $touched_nets $name] } {
+        continue
+      }
+      puts "eco_route: $name routed again for a violation in the source's detailed routing"
+      dict set touched_nets $name 1
+      incr source_drc_nets
+    }
+  }
+  close $report
+}
+puts "eco_route: $hold_added hold buffers, $slew_added repeaters, $clock_added clock buffers, $segment_swaps cells swapped to SLVT, $source_drc_nets nets with a violation in the source, [dict size $touched_nets] nets to route"
 if { $dry_run } {
   puts "eco_route: dry run, nothing changed"
   exit
