@@ -270,6 +270,26 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0 (sign-off DRC, routing, LVS)
      - 3,321 (cell area, sign-off)
      - mdx_top-route
+   * - top-15 fixauto
+     - mdx_top (top-15's swap ECO, routed ECO choosing its nets in three passes)
+     - GDS (not signed off)
+     - +7.09 (flow's final timing, SS)
+     - 0
+     - +5.14 (flow's final timing, FF)
+     - 37 (before the ECO)
+     - 0 (ECO's detailed routing, third pass)
+     -
+     - mdx_top-route
+   * - top-16
+     - mdx_top (committed flow from an empty folder: edge strips into the partitions, leaves split across the spine)
+     - detailed routing (running at landing)
+     - -6.28 (global routes, after repair)
+     -
+     - -10.96 (global routes, with the 20 ps stream-input margin)
+     - 47
+     - 4 (detailed routing, 14th to at least the 46th iteration)
+     -
+     - mdx_top-route
 
 Cell counts at the first synthesis
 ----------------------------------

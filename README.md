@@ -16,13 +16,17 @@ stations.
 
 ![Routed partition, run part-8: M2 blue, M3 green, M4 orange, M5 red; the RAMs are the white blocks along the south edge](runs/mdx_part-routed.png)
 
-Both levels are signed off at their targets, in both modes, with the
-committed flow rebuilt from the sources to GDS. The partition, run part-8
-(run part-7's routes through the ECO with data-driver swaps): SIGNOFF PASS
-mdx_part. The top, run top-15 on the current revision through its two
-scripted ECO stages on the routed database (threshold swaps, then new
-cells and routes, variant fix): SIGNOFF PASS mdx_top. signoff/pending is
-empty.
+Both levels are signed off at their targets, in both modes. The
+partition, run part-8 (run part-7's routes through the ECO with
+data-driver swaps): SIGNOFF PASS mdx_part; a rebuild from the committed
+files in an empty folder gave the same databases byte for byte
+(runs/mdx_part-route.rst). The top, run top-15 on the current RTL through
+its two scripted ECO stages on the routed database (threshold swaps, then
+new cells and routes, variant fix): SIGNOFF PASS mdx_top. Run top-15 was
+built with earlier revisions of the top's flow (from run top-14's
+balanced tree, with the routed ECO's nets named by hand); run top-16, the
+committed flow from an empty folder, was still in detailed routing at
+this revision and has not been signed off. signoff/pending is empty.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
 freeze, an RTL change needs a reason from a report, a review or a failing
@@ -110,6 +114,15 @@ touched nets in 6 min 38 s to no violation. The full sign-off of that
 database passes (SIGNOFF PASS mdx_top), and every own check passes
 (runs/flat-timing-and-bus-plan.rst).
 
+The routed ECO now chooses its special nets itself, in passes
+(flow/common/eco_violations.py); on run top-15's database it found the
+hand trials' nets and ended at the signed-off variant's slack (variant
+fixauto, not signed off). Run top-16 builds the top from an empty
+folder with the committed flow, with the edge-strip obstructions reaching
+into the partitions and the tree step splitting leaves across the spine;
+its detailed routing was still running at this revision
+(runs/mdx_top-route.rst).
+
 ## Known weaknesses
 
 - A hop between channel stations crosses a pair over a partition, where
@@ -165,10 +178,12 @@ database passes (SIGNOFF PASS mdx_top), and every own check passes
   port's clk side, with -596 ps of hold that the flow could not repair.
 - The top's global-route step routes every net again after each repair
   pass (run top-15): the incremental routing stalled in run top-14, the
-  full routes end, but they leave 29 to 37 gcells one or two tracks over
+  full routes end, but they leave 29 to 47 gcells one or two tracks over
   at the spine's west end, where the repeaters moved to a row sit among
   the buses, and the repair passes take 21 to 27 minutes each. Detailed
-  routing of top-15 then took 2 h 30 min and left one short.
+  routing of top-15 then took 2 h 30 min and left one short; that of
+  top-16 kept 4 violations in the same spot from its 14th iteration to
+  past its 46th, more than 2 h 20 min in all.
 - hold_scan.tcl buffers scan inputs fed by registers; a scan input fed
   from a port, scan_in[4] into u_phasor_gen.far_value[13], missed shift
   hold by 19.4 ps at sign-off (30.0 ps flat) in run top-15 until the
@@ -177,7 +192,9 @@ database passes (SIGNOFF PASS mdx_top), and every own check passes
   rows on one leaf net (clknet_2_2__leaf_clk_regs_c2u_out): its buffer is
   in the north half and two of its registers 98 um south, across the
   spine, at 118.9 ps of clock slew (run top-15). The routed ECO splits
-  such leaves after routing; the clock-tree step itself still does not.
+  such leaves after routing, and from run top-16 the clock-tree step
+  splits leaves across the spine's centre line too (6 leaves, 18
+  registers); run top-16 has not reached sign-off to show the effect.
 - The credit return's last segment, from its fourth station to the
   sequencer, had 86.6 ps against the 94.3 ps segment budget in run top-15
   since it also carries the saturation flags; it meets the budget only
@@ -199,8 +216,10 @@ database passes (SIGNOFF PASS mdx_top), and every own check passes
   above its south edge and 1.08 um inside its west edge, not over its
   whole outline. Top routing used the strip at the south edge on M2 in run
   top-15 (the short, and 206 um hops at 0.33 to 0.35 ns of slew); the
-  routed ECO moved those two nets to M6, but the flow before it can use
-  the strip again.
+  routed ECO moved those two nets to M6. From run top-16 the top's own
+  edge-strip obstructions reach 0.5 um into each partition; the abstract
+  itself is unchanged, and its 1.08 um strips at the west and east edges
+  stay open to top routing.
 - Incremental global routing did not honour the ECO's region adjustments
   (ECO_EDGE_CLOSE_UM) in run top-15's first trial; the nets routed again
   get guides of their own instead.
