@@ -80,6 +80,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # rerouting (744 over 537 gcells in the last run), and further rounds
 # oscillate. The detailed router takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed routing stops after 15 iterations; the routed ECO's first step
+# routes again the nets that it leaves with a violation (ECO_SOURCE_DRC).
+# Run top-15 had 7 violations after the 13th iteration and 1 from the 41st
+# to the 64th (2 h 30 min in all); run top-16 had 4 from the 14th, all in
+# the spine's west end, and was stopped at the 44th after 2 h 37 min, its
+# last iterations taking up to 24 minutes each.
+export DETAILED_ROUTE_END_ITERATION = 15
 # The flow's own repair after global routing left repeaters over the
 # partitions, where no row is within the legaliser's reach (DPL-0036). The
 # top's global routing step repairs instead, and moves such repeaters to
