@@ -282,12 +282,12 @@ this file give the tool's lines, the diagnosis and the fix.
      - mdx_top-route
    * - top-16
      - mdx_top (committed flow from an empty folder: edge strips into the partitions, leaves split across the spine)
-     - detailed routing (running at landing)
+     - detailed routing (stopped at the 44th iteration, then again from the global routes with 15 iterations)
      - -6.28 (global routes, after repair)
      -
      - -10.96 (global routes, with the 20 ps stream-input margin)
      - 47
-     - 4 (detailed routing, 14th to at least the 46th iteration)
+     - 4, then 3 (detailed routing, 14th to 44th iteration)
      -
      - mdx_top-route
 

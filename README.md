@@ -25,8 +25,8 @@ its two scripted ECO stages on the routed database (threshold swaps, then
 new cells and routes, variant fix): SIGNOFF PASS mdx_top. Run top-15 was
 built with earlier revisions of the top's flow (from run top-14's
 balanced tree, with the routed ECO's nets named by hand); run top-16, the
-committed flow from an empty folder, was still in detailed routing at
-this revision and has not been signed off. signoff/pending is empty.
+committed flow from an empty folder, had not reached its routed ECO or
+sign-off at this revision. signoff/pending is empty.
 
 The RTL is frozen at commit 4a61994 (see runs/README.rst, RTL freeze). After
 freeze, an RTL change needs a reason from a report, a review or a failing
@@ -120,8 +120,9 @@ hand trials' nets and ended at the signed-off variant's slack (variant
 fixauto, not signed off). Run top-16 builds the top from an empty
 folder with the committed flow, with the edge-strip obstructions reaching
 into the partitions and the tree step splitting leaves across the spine;
-its detailed routing was still running at this revision
-(runs/mdx_top-route.rst).
+its first detailed routing held 3 to 4 violations in the spine's west end
+for 30 iterations and was stopped, and it was routing again with the new
+15-iteration cap at this revision (runs/mdx_top-route.rst).
 
 ## Known weaknesses
 
@@ -182,8 +183,9 @@ its detailed routing was still running at this revision
   at the spine's west end, where the repeaters moved to a row sit among
   the buses, and the repair passes take 21 to 27 minutes each. Detailed
   routing of top-15 then took 2 h 30 min and left one short; that of
-  top-16 kept 4 violations in the same spot from its 14th iteration to
-  past its 46th, more than 2 h 20 min in all.
+  top-16 kept 3 to 4 violations in the same spot from its 14th iteration
+  to its 44th, where it was stopped after 2 h 38 min; the flow now stops
+  after 15 iterations and leaves the rest to the routed ECO.
 - hold_scan.tcl buffers scan inputs fed by registers; a scan input fed
   from a port, scan_in[4] into u_phasor_gen.far_value[13], missed shift
   hold by 19.4 ps at sign-off (30.0 ps flat) in run top-15 until the
