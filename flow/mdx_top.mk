@@ -86,6 +86,7 @@ mdx_top-eco:
 # kept with the pass number.
 MDX_TOP_FIX_VARIANT ?= fix
 MDX_TOP_FIX_PASSES ?= 4
+# MDX_TOP_FIX_RESUME = 1 keeps the nets that earlier passes listed
 MDX_TOP_FIX = $(MDX_TOP_WORK)/results/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
 MDX_TOP_FIX_LOGS = $(MDX_TOP_WORK)/logs/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
 MDX_TOP_FIX_REPORTS = $(MDX_TOP_WORK)/reports/asap7/mdx_top/$(MDX_TOP_FIX_VARIANT)
@@ -94,7 +95,8 @@ MDX_TOP_FIX_RUN = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mdx_top/c
   FLOW_VARIANT=$(MDX_TOP_FIX_VARIANT) ECO_SOURCE=$(MDX_TOP_ECO) \
   ECO_SOURCE_DRC=$(MDX_TOP_WORK)/reports/asap7/mdx_top/base/5_route_drc.rpt
 mdx_top-fix:
-	set -e; lists=$(MDX_TOP_FIX)/fix_nets.txt; mkdir -p $(MDX_TOP_FIX) $(MDX_TOP_FIX_LOGS); : > $$lists; \
+	set -e; lists=$(MDX_TOP_FIX)/fix_nets.txt; mkdir -p $(MDX_TOP_FIX) $(MDX_TOP_FIX_LOGS); \
+	if [ "$(MDX_TOP_FIX_RESUME)" = 1 ]; then echo "mdx_top-fix: resumed with $$(wc -l < $$lists) nets listed"; else : > $$lists; fi; \
 	for pass in $$(seq 1 $(MDX_TOP_FIX_PASSES)); do \
 	  reroute="$$(sed -n 's/^reroute //p' $$lists | tr '\n' ' ')"; \
 	  unfreeze="$$(sed -n 's/^unfreeze //p' $$lists | tr '\n' ' ')"; \

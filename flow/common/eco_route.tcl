@@ -576,8 +576,10 @@ for { set round 1 } { $round <= 4 } { incr round } {
 # path for a repeater: run top-15's two hops along u_part4's south edge
 # (332 and 346 ps at SS on M2), over the partition on M6.
 set reroute_names {}
+# Split on white space, not as a Tcl list, which would take the
+# backslashes out of escaped names such as u_broadcast.data_s2\[21\]
 if { [info exists ::env(ECO_REROUTE_NETS)] } {
-  set reroute_names $::env(ECO_REROUTE_NETS)
+  set reroute_names [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)]
 }
 if { [info exists ::env(ECO_REROUTE_SLEW_LEFT)] && $::env(ECO_REROUTE_SLEW_LEFT) } {
   foreach net $slew_no_row {
