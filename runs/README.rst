@@ -282,7 +282,7 @@ this file give the tool's lines, the diagnosis and the fix.
      - mdx_top-route
    * - top-16
      - mdx_top (committed flow from an empty folder: edge strips into the partitions, leaves split across the spine)
-     - detailed routing (stopped at the 44th iteration, then again from the global routes with 15 iterations)
+     - routed ECO, fourth pass (stopped at the session's end); first detailed routing stopped at the 44th iteration, then again with 15 iterations
      - -6.28 (global routes, after repair)
      -
      - -10.96 (global routes, with the 20 ps stream-input margin)

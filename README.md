@@ -121,8 +121,10 @@ fixauto, not signed off). Run top-16 builds the top from an empty
 folder with the committed flow, with the edge-strip obstructions reaching
 into the partitions and the tree step splitting leaves across the spine;
 its first detailed routing held 3 to 4 violations in the spine's west end
-for 30 iterations and was stopped, and it was routing again with the new
-15-iteration cap at this revision (runs/mdx_top-route.rst).
+for 30 iterations and was stopped; routed again with the new
+15-iteration cap, through the swap ECO and four passes of the routed ECO
+(107 hold buffers), it had 2 violations left in the west end when the
+session ended, and has no sign-off run (runs/mdx_top-route.rst).
 
 ## Known weaknesses
 
@@ -177,6 +179,11 @@ for 30 iterations and was stopped, and it was routing again with the new
   between shift and capture is outside what sign-off times. Until run
   top-13 shift timed reg_rst_n as an input of reg_clk into the register
   port's clk side, with -596 ps of hold that the flow could not repair.
+- The spine's west end (x = 72 to 74 um) is where every routed top
+  leaves its last violations, and where the routed ECO's passes keep
+  finding new shorts between its new nets and frozen ones (26 after the
+  first pass of run top-16, 2 after the fourth). The ECO's rules do not
+  cover a short between a net of more than two pins and a supply.
 - The top's global-route step routes every net again after each repair
   pass (run top-15): the incremental routing stalled in run top-14, the
   full routes end, but they leave 29 to 47 gcells one or two tracks over
