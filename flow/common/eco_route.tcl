@@ -34,8 +34,9 @@
 #   sink, at the split point of the path from the driver to their centre;
 # - transport segments: SLVT swaps along the worst path of each bus-plan
 #   segment under ECO_SEGMENT_SLACK_PS of setup slack at the slow corner;
-# - routed again on ECO_REROUTE_LAYER: two-pin nets whose slew stays over
-#   the limit for want of a row on their path (ECO_REROUTE_SLEW_LEFT), and
+# - routed again on ECO_REROUTE_LAYER: nets with one driver and no port
+#   whose slew stays over the limit for want of a row on their path
+#   (ECO_REROUTE_SLEW_LEFT), and
 #   the nets in ECO_REROUTE_NETS, which an earlier pass's detailed routing
 #   left with a violation (flow/common/eco_violations.py, flow/mdx_top.mk).
 # ECO_EDGE_CLOSE_UM closes global routing on M2 to M5 along the outer edge
@@ -572,9 +573,12 @@ for { set round 1 } { $round <= 4 } { incr round } {
 # Nets to route again
 # Those named in ECO_REROUTE_NETS (the earlier passes' choices,
 # flow/common/eco_violations.py), and with ECO_REROUTE_SLEW_LEFT = 1 every
-# two-pin net whose slew stays over the limit because no row lies on its
-# path for a repeater: run top-15's two hops along u_part4's south edge
-# (332 and 346 ps at SS on M2), over the partition on M6.
+# net without a port whose slew stays over the limit because no row lies on
+# its path for a repeater: run top-15's two hops along u_part4's south edge
+# (332 and 346 ps at SS on M2), over the partition on M6. A hop may have
+# more than one load in its station: run rel-1's hop_1279 feeds a flip-flop
+# and the station's clock gate, and kept 354 ps at SS when only two-pin
+# nets were routed again.
 set reroute_names {}
 # Split on white space, not as a Tcl list, which would take the
 # backslashes out of escaped names such as u_broadcast.data_s2\[21\]
@@ -583,7 +587,7 @@ if { [info exists ::env(ECO_REROUTE_NETS)] } {
 }
 if { [info exists ::env(ECO_REROUTE_SLEW_LEFT)] && $::env(ECO_REROUTE_SLEW_LEFT) } {
   foreach net $slew_no_row {
-    if { [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 && [lsearch -exact $reroute_names [$net getName]] < 0 } {
+    if { [llength [$net getBTerms]] == 0 && [lsearch -exact $reroute_names [$net getName]] < 0 } {
       lappend reroute_names [$net getName]
     }
   }
@@ -595,8 +599,14 @@ if { 1 } {
     if { $net == "NULL" } {
       utl::error FLW 991 "eco_route: no net $name to route again"
     }
-    if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
-      utl::error FLW 995 "eco_route: $name to be routed again has other than two pins"
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        incr drivers
+      }
+    }
+    if { [llength [$net getITerms]] < 2 || $drivers != 1 || [llength [$net getBTerms]] != 0 } {
+      utl::error FLW 995 "eco_route: $name to be routed again has a port, no load or other than one driver"
     }
     puts "eco_route: $name to be routed again"
     dict set touched_nets $name 1
@@ -709,9 +719,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_fix_
 # edge again, in the strip where the short lay, and detailed routing put
 # them back there on M2 with the same short: ECO_EDGE_CLOSE_UM's region
 # adjustments did not hold in incremental mode. Each net to route again gets
-# a guide on ECO_REROUTE_LAYER, three gcell rows high and at least
-# ECO_REROUTE_OFFSET_UM inside the core, between two via stacks at its
-# pins; ECO_REROUTE_LAYER must run horizontally.
+# a guide on ECO_REROUTE_LAYER, three gcell rows high, about
+# ECO_REROUTE_OFFSET_UM or more inside the core and clear of the supply
+# shapes on that layer, between via stacks at its pins;
+# ECO_REROUTE_LAYER must run horizontally.
 if { [llength $reroute] > 0 } {
   set tech [ord::get_db_tech]
   set run_layer [$tech findLayer [eco_env ECO_REROUTE_LAYER]]
@@ -745,6 +756,26 @@ if { [llength $reroute] > 0 } {
       break
     }
   }
+  # Supply shapes on the run layer, as {y_lo y_hi x_lo x_hi}
+  # A guide band over a supply pair leaves the router a few free tracks: run
+  # rel-1's hop_234 was guided over the M6 pair at y = 157.5 to 158.2 um,
+  # took an M6 track beside it with an M7 jog at every strap via, and went
+  # from 339 to 381 ps at SS when routed again.
+  set supply_boxes {}
+  foreach supply [$block getNets] {
+    if { [$supply getSigType] != "POWER" && [$supply getSigType] != "GROUND" } {
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [$box getTechLayer] != $run_layer } {
+          continue
+        }
+        lappend supply_boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  puts "eco_route: [llength $supply_boxes] supply shapes on [$run_layer getName] kept out of the guide bands"
   foreach net $reroute {
     $net clearGuides
     set ends {}
@@ -756,19 +787,50 @@ if { [llength $reroute] > 0 } {
       lappend ends [list [eco_gcell $grid_x $x] [eco_gcell $grid_y $y]]
       incr ys $y
     }
-    set run_y [expr { $ys / 2 }]
+    set xs {}
+    foreach end $ends {
+      lappend xs {*}[lindex $end 0]
+    }
+    set x_lo [tcl::mathfunc::min {*}$xs]
+    set x_hi [tcl::mathfunc::max {*}$xs]
+    # The band: three gcell rows around the pins' mean height, moved by whole
+    # rows, nearest first, until no supply shape on the run layer lies in it
+    set run_y [expr { $ys / [llength $ends] }]
     set run_y [expr { max($run_y, [$core yMin] + $offset) }]
     set run_y [expr { min($run_y, [$core yMax] - $offset) }]
     lassign [eco_gcell $grid_y $run_y] row_lo row_hi
     set row_h [expr { $row_hi - $row_lo }]
-    set run_lo [expr { $row_lo - $row_h }]
-    set run_hi [expr { $row_hi + $row_h }]
-    set xs {}
+    set band ""
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set lo [expr { $row_lo + ($shift - 1) * $row_h }]
+      set hi [expr { $row_hi + ($shift + 1) * $row_h }]
+      if { $lo < [$core yMin] + $offset - $row_h || $hi > [$core yMax] - $offset + $row_h } {
+        continue
+      }
+      set clear 1
+      foreach supply_box $supply_boxes {
+        lassign $supply_box s_ylo s_yhi s_xlo s_xhi
+        if { $s_yhi > $lo && $s_ylo < $hi && $s_xhi > $x_lo && $s_xlo < $x_hi } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        set band [list $lo $hi $shift]
+        break
+      }
+    }
+    if { $band == "" } {
+      utl::error FLW 998 "eco_route: no band free of supply shapes on [$run_layer getName] within six gcell rows of [$net getName]'s pins"
+    }
+    lassign $band run_lo run_hi shift
+    if { $shift != 0 } {
+      puts "eco_route: [$net getName] band moved by $shift gcell rows, off the supply shapes on [$run_layer getName]"
+    }
     foreach end $ends {
       lassign $end column row
       lassign $column cx_lo cx_hi
       lassign $row ry_lo ry_hi
-      lappend xs $cx_lo $cx_hi
       set index 0
       foreach layer $routing_layers {
         set above [lindex $routing_layers [expr { $index + 1 }]]
@@ -785,8 +847,6 @@ if { [llength $reroute] > 0 } {
         incr index
       }
     }
-    set x_lo [tcl::mathfunc::min {*}$xs]
-    set x_hi [tcl::mathfunc::max {*}$xs]
     odb::dbGuide_create $net $run_layer $run_layer [odb::new_Rect $x_lo $run_lo $x_hi $run_hi] 0
     puts "eco_route: [$net getName] guided on [$run_layer getName] from x [format %.2f [expr { $x_lo / double($dbu) }]] to [format %.2f [expr { $x_hi / double($dbu) }]] um, y [format %.2f [expr { $run_lo / double($dbu) }]] to [format %.2f [expr { $run_hi / double($dbu) }]] um"
     foreach guide [$net getGuides] {
