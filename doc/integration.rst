@@ -90,14 +90,13 @@ The pin positions below are the centres of the pin shapes, measured from the
 block's south-west corner: along the edge from the south for the west and
 east edges, and from the west for the north edge. Bit 0 of each bus is at
 the first position and the highest bit at the last. mdx_top_pins.tsv of the
-hand-off views gives every pin. The table gives the pins of run top-15 fix.
-From commit fe3462d on, the flow places ``out_data`` as eight 32-bit words,
-one for each partition, beside the east edge register's bits at the heights
-of the output chains' lanes. Each word keeps bit 0 at its south end, and
-the words stand in the order 4, 2, 0, 7, 6, 1, 3, 5 from the south (word p
-is ``out_data[32p+31:32p]``), so you must route the angle stage's inputs to
-that order. Run top-18 was placed before that change, with each pin at its
-own register's height.
+hand-off views gives every pin. The table gives the pins of run rel-2
+(mdx_top_pins.tsv of its hand-off views). The flow places ``out_data`` as
+eight 32-bit words, one for each partition, beside the east edge register's
+bits at the heights of the output chains' lanes. Each word keeps bit 0 at
+its south end on a 0.096 um pitch, and the words stand in the order 4, 2,
+0, 7, 6, 1, 3, 5 from the south (word p is ``out_data[32p+31:32p]``), so
+you must route the angle stage's inputs to that order.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +130,23 @@ own register's height.
      - M4
      - 115.740, 116.124, 116.508 to 218.460, 218.844
    * - east
-     - ``out_valid``, ``out_first``, ``out_data[255:0]``, ``out_credit``
+     - ``out_valid``, ``out_first``
      - M4
-     - 5.388, 6.204, 7.020 to 213.852, 214.668
+     - 5.388, 6.204
+   * - east
+     - ``out_data`` words 4, 2, 0, 7 (bits 159:128, 95:64, 31:0, 255:224)
+     - M4
+     - 39.276 to 42.252, 48.876 to 51.852, 55.644 to 58.620, 70.476 to
+       73.452
+   * - east
+     - ``out_data`` words 6, 1, 3, 5 (bits 223:192, 63:32, 127:96, 191:160)
+     - M4
+     - 108.396 to 111.372, 177.420 to 180.396, 183.612 to 186.588,
+       193.164 to 196.140
+   * - east
+     - ``out_credit``
+     - M4
+     - 214.668
    * - north
      - ``clk``
      - M7
@@ -267,8 +280,12 @@ Hand-off views
 
 ``make handoff`` writes the views into build/handoff, one folder for each
 level, and build/handoff/manifest.tsv records the size and SHA-256 of every
-view and of each database it was made from. The views listed here were made
-from run part-8 and run top-15 variant fix.
+view and of each database it was made from. The views listed here were
+last made from run rel-1's partition, whose database is run part-8's, and
+run rel-2's top (``make handoff`` at commit f025fb0, 2026-12-26, 14 minutes;
+``make handoff-check`` PASS, 45 checks). The comparisons below that name
+runs part-8 and top-15 fix were made on those runs' views and were not
+repeated on rel-2's.
 
 .. list-table:: Partition views, build/handoff/mdx_part
    :header-rows: 1
@@ -389,9 +406,8 @@ Rebuilding the views
 The views are not kept in the repository. You rebuild them from the final
 databases with::
 
-   make handoff HANDOFF_PART_RUN=part-8 HANDOFF_TOP_RUN=top-15-fix \
-     MDX_TOP_FINAL=build/flow_top15/results/asap7/mdx_top/fix
-   make handoff-check MDX_TOP_FINAL=build/flow_top15/results/asap7/mdx_top/fix
+   make handoff HANDOFF_PART_RUN=rel-1 HANDOFF_TOP_RUN=rel-2
+   make handoff-check
 
 ``MDX_PART_FINAL`` and ``MDX_TOP_FINAL`` default to the final ECO variants
 of the two flows (flow/checks.mk), and ``HANDOFF_PART_RUN`` and

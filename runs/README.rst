@@ -330,6 +330,36 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0 (detailed routing, 7th iteration; routed ECO's 2nd pass); 50 pins over the slew limit on the first routing, 0 after the routed ECO
      -
      - mdx_top-route
+   * - rel-1 partition
+     - mdx_part (``make signoff`` from an empty folder at commit 078ef9f)
+     - GDS, swap ECO, views; SIGNOFF PASS mdx_part (28 passed, and 29 with the release bars); databases equal to part-8's
+     - +13.6
+     - 0
+     - +0.87 at FF
+     - 0
+     - 0
+     - 21,387
+     - make-signoff
+   * - rel-1
+     - mdx_top (``make signoff`` from an empty folder at commit 078ef9f)
+     - GDS, swap ECO, routed ECO (variant fix); SIGNOFF FAIL mdx_top on data slew (3 pins, 28 checks passed)
+     - +3.65 (routed, flow's final report); +25.11 (swap and routed ECO)
+     - 0
+     - -62.55 (global routes, before the hops' route); +0.88 at FF (swap ECO); +10.0 at FF (routed ECO)
+     - 144 (before the hops' own route); 0 (hops' own route)
+     - 0 (detailed routing, 7th iteration; routed ECO's 2nd pass); 43 pins over the slew limit on the first routing, 3 after the routed ECO
+     - 197,591
+     - make-signoff
+   * - rel-2
+     - mdx_top (rel-1's databases up to the swap ECO, routed ECO again at commit f025fb0: hops with several loads routed again, guide bands off the M6 supply pairs)
+     - routed ECO (variant fix), GDS; SIGNOFF FAIL mdx_top on levels alone in the record run (partition sign-off missing from the folder); release run: running when this was written
+     - +25.11 (routed ECO)
+     - 0
+     - +10.0 at FF (routed ECO)
+     - as rel-1
+     - 0 (routed ECO's 2nd pass); 0 pins over the slew limit
+     - 197,591
+     - make-signoff
 
 Cell counts at the first synthesis
 ----------------------------------

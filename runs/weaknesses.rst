@@ -1,9 +1,10 @@
 Girder-MDX known weaknesses
 ===========================
 
-Both levels are signed off, the partition in run part-8 and the top in run
-top-15 variant fix, but several of the top's results rest on its routed ECO
-or on settings that no routed run has shown yet. Each item below gives the
+The partition is signed off in run rel-1, and the top's latest results come
+from run rel-2, which ran rel-1's routed ECO stage again after a fix
+(runs/make-signoff.rst). Several of the top's results rest on its routed
+ECO. Each item below gives the
 figure and the run that showed it, what the flow does about it now, and
 what would remove it. The run records beside this file give the reports.
 
@@ -179,8 +180,8 @@ From runs top-17 and top-18
   top-18) is counted before the hops leave.
 - Run top-18's flow put the hops' own route in as a step of its own on the
   global-route step's database, since that ending of the step was written
-  while the step ran; no top has yet been built by the committed flow in
-  one go, from an empty folder.
+  while the step ran. Run rel-1 then built both levels by the committed
+  flow in one go from an empty folder (runs/make-signoff.rst).
 - Coupling decides which hops meet the slew limit. A hop of about 220 um on
   M6 reads about 90 ps at SS with no close neighbour and up to 366 ps
   beside other buses (run top-18's first routing: 50 such pins over
@@ -193,9 +194,55 @@ From runs top-17 and top-18
   hops that the routed ECO routes again will vary from run to run.
 - Run top-18 was placed with the out_data pins in the order of their
   registers' heights. The flow now keeps each partition's word together in
-  bit order (design review, case 21); the hand-off pin table in the
-  integration notes still comes from run top-15 fix.
+  bit order (design review, case 21), as run rel-1 was placed.
 - Hold on the long hops between clock taps is left to the routed ECO (23
   endpoints under 0 on run top-18's first routing, none after it).
 - doc/bus_plan.rst's tables are regenerated from run top-18's routed ECO
   variant only once its flat timing has run (see the run record).
+
+From runs rel-1 and rel-2
+-------------------------
+
+- The global routes still have overflow after the repair passes: with
+  every net routed together, run rel-1 ends 144 gcell tracks over (M2 53,
+  M4 48, M6 43), against 127 in run top-18. Only the hops' own route on M6
+  and M7 is free of overflow, and detailed routing takes 7 iterations
+  (4,836 violations after the first) to reach 0. The closure's aim of no
+  overflow after repair is not met; three attempts to space the hops in
+  global routing failed in run top-18 (runs/mdx_top-route.rst).
+- The routed database before any ECO does not meet the slew limit: 43 pins
+  over 0.32 ns at SS on run rel-1's first routing (50 on top-18's), all on
+  long hops over the partitions, up to 389.3 ps. The swap ECO leaves 38 and
+  the routed ECO routes the hops again with spacing. Slew on a hop is set
+  by its neighbours on M6, so the count varies from run to run.
+- The routed ECO judges slew on the source's parasitics and then routes,
+  and it does not measure the slew of the routes that it makes. In run
+  rel-1 a hop routed again got worse (339.1 to 381.1 ps, its guide band
+  over an M6 supply pair) and sign-off failed on it; the flow now keeps the
+  bands off the supply shapes, but a routed slew check inside the ECO's
+  passes is still missing.
+- Run rel-2 is not one ``make signoff`` from an empty folder: it is run
+  rel-1's databases up to the swap ECO with the routed ECO stage run again
+  at commit f025fb0, whose change touches only that stage
+  (runs/make-signoff.rst). A full clean run at that commit has not been
+  made.
+- ``make signoff`` took 5 h 01 min in run rel-1 (the partition's flow
+  1 h 24 min, the top's flow 2 h 46 min, the top's sign-off 51 min, most of
+  it in DRC), within the six hours aimed at, with little to spare.
+- The scan flush and transport latency benches build the top with
+  Verilator's hierarchical mode, whose make runs Verilator twice at once on
+  the partition's netlist. In run rel-2, under load beside two sign-off
+  runs, one build read a half-written header and the other missed the
+  partition's library at the link; both passed when run again alone.
+- The flat timing of run rel-2 over rel-1's partition gives 3.6 ps of hold
+  at FF on a crossing into a partition (u_scatter.u_in_p1_s3.data_out[9] to
+  u_part1's in_data_pin[9]), where sign-off, with the partitions as their
+  Liberty views, gives the top 11.7 ps in func. The views are written one
+  corner a session and without set_driving_cell, and the remaining
+  difference of about 8 ps has not been traced.
+- A build folder that holds a partition's databases without its sign-off
+  (build/signoff/mdx_part) gives the top's sign-off no partition power
+  (13.86 mW recorded in run rel-2, against 488.7 mW) and fails the levels
+  check. In ``make signoff`` the partition's sign-off runs beside the top's
+  flow and ended 2 h 25 min before the top's sign-off began in run rel-1,
+  but nothing makes the top's sign-off wait for it.

@@ -1,0 +1,337 @@
+make signoff from an empty folder: runs rel-1 and rel-2
+=======================================================
+
+Run rel-1 is the first ``make signoff`` that ran through: a fresh clone of
+commit 078ef9f with an empty build folder, on this machine (15 cores,
+47 GB), with the thread counts that the makefiles pin (8 for the
+partition's flow, 4 for the top's stages up to global routing and 12 for
+its routing and ECO stages, 6 and 8 for the two sign-off runs). Beside it,
+``signoff run ... --release`` ran on each level once its flow had passed,
+with 4 cores and an output folder of its own. Run rel-2 is rel-1's top
+with its routed ECO stage run again at commit f025fb0, after rel-1's
+sign-off failed on data slew; every earlier stage and the partition are
+rel-1's, copied.
+
+Step times of run rel-1
+-----------------------
+
+From build/logs/signoff_steps.log and the flow's logs (UTC, 2026-12-26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Wall time
+   * - Partition flow: synthesis to GDS, swap ECO, views
+     - 04:24
+     - 1 h 24 min (detailed routing 50 min, placement 9, clock tree 3.5,
+       global routing 8.5)
+   * - Partition sign-off (``--record``), beside the top's flow
+     - 05:48
+     - 21 min
+   * - Partition release sign-off (``--release``), beside it
+     - 05:49
+     - 30 min
+   * - Top flow: synthesis and floorplan
+     - 05:48
+     - 5 min
+   * - Top placement
+     - 05:53
+     - 9 min
+   * - Top clock tree
+     - 06:02
+     - 2.5 min
+   * - Top clock balance, three rounds
+     - 06:05
+     - 27 min
+   * - Top global-route step (three full routes with repair, the hops'
+       own route)
+     - 06:32
+     - 39 min
+   * - Top detailed routing (7 iterations, 4,836 violations to 0)
+     - 07:11
+     - 30 min
+   * - Top fill, final report and GDS
+     - 07:41
+     - 4 min
+   * - Top swap ECO with its report and GDS
+     - 07:45
+     - 4 min
+   * - Top routed ECO (two passes), finish, report and GDS
+     - 07:49
+     - 45 min
+   * - Top sign-off (``--record``)
+     - 08:34
+     - 51 min (DRC alone 51 min)
+   * - Own checks, beside it
+     - 08:34
+     - 39 min
+
+The top's flow took 2 h 46 min, and the partition's flow and the top's
+flow together 4 h 10 min.
+
+The partition
+-------------
+
+The partition's routed ECO database and netlist are byte for byte those of
+run part-8 (6_final.odb and 6_final.v of the eco variant have the same
+MD5). Its 6_final.gds has the same size, and of its 8,589,489 records only
+the library's and the 222 structures' header records differ, which hold
+the creation dates. The views for the top are the same files as part-8's,
+apart from the partition's GDS, which is that GDS again.
+
+Sign-off::
+
+   SIGNOFF PASS mdx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mdx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+Figures of both runs: setup +13.6 ps at SS, hold +0.87 ps at FF, 52,826
+synthesised cells, 21,387 um2, 59.35 mW at TT, 100% of lines and branches
+covered, every mutant caught.
+
+The top, run rel-1
+------------------
+
+Placement
+~~~~~~~~~
+
+The bus plan's placement gave 1,409 hop drivers (BUFx16f), one for each
+station that a hop reaches, 475 of them more than 10 um from their
+stations, and placed out_data as eight words at their registers' lanes::
+
+   [INFO FLW-0932] stations: 193 registers of u_gather.u_east packed at the lanes of 6 output chains, 66 cells about the spine
+   [INFO FLW-0935] stations: 256 out_data ports placed in 8 words at their registers' heights
+   [INFO FLW-0960] stations: 1409 long hops driven by BUFx16f_ASAP7_75t_L, one for each station that a hop reaches, 475 of them more than 10 um from their stations
+
+Global routing
+~~~~~~~~~~~~~~
+
+The global-route step's full routes, from 5_1_grt.log (overflow in gcell
+tracks; setup and hold as the step estimates them on the global routes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Overflow
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - First route
+     - 430 (M6 332, M2 56, M4 42)
+     - -28.22
+     - -53.88
+   * - After repair pass 1 (152 repeaters, 43 moved to a row)
+     - 118
+     -
+     -
+   * - After repair pass 2 (59 repeaters, 36 moved to a row)
+     - 127
+     - -27.87
+     - -62.55
+   * - After hold repair and the scan inputs' hold buffers (147)
+     - 144 (M2 53, M4 48, M6 43)
+     - -62.41
+     - -6.62
+   * - The hops' own route on M6 and M7 (1,409 hops)
+     - 0
+     - +74.58
+     - -21.30
+
+Every net routed together ends 144 tracks over (127 in run top-18). The
+hops' own route then takes all 1,409 hops onto M6 and M7 with no overflow,
+and detailed routing needs 7 iterations to reach 0 violations (4,836 after
+the first), as in run top-18. The global routes therefore still have
+overflow after the repair passes, and this run does not meet that part of
+the closure's aim.
+
+All of it lies in the spine's west end, each gcell one or two tracks over,
+with hops among the sources (excerpt of congestion_post_repair.rpt, run
+rel-1; the last line counts the report's 94 gcells by region)::
+
+   violation type: Horizontal congestion
+   	srcs: net:_02128_ net:_02133_ net:_02161_ net:u_broadcast.data_s1\[19\] ... net:hop_144 net:hop_202 ... net:clknet_0_clk_regs_0u_out
+   	comment: capacity:20 usage:22 overflow:2
+   	bbox = (72.3900, 108.8700) - (72.9600, 109.4400) on Layer -
+   gcells over by region (x, y in um): 52 at x 0 to 60, y 100 to 120 (86 tracks); 42 at x 60 to 120, y 100 to 120 (58 tracks)
+
+Before and after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the flow's final report of each database (slew pins over 320 ps at
+SS on signal nets) and the ECO's own sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew pins over 320 ps
+   * - First routing (base)
+     - +3.65
+     -
+     - 43, worst 389.3 ps (_11426_/A)
+   * - Swap ECO (eco): 47 hop and data drivers and 13 path cells to SLVT
+     - +25.11
+     - +0.88
+     - 38
+   * - Routed ECO (fix): 27 hold buffers, 1 repeater, 33 hops routed again
+       with 0.096 um of spacing on M6, two passes (2 violations, then 0)
+     - +25.11
+     - +10.0
+     - 3: u_scatter.u_in_p3_s1.data_out[22]/D 381.1 ps,
+       u_broadcast.u_bc_q3_s1.ctrl_out[0]/D and the clock gate's ENA 354.3 ps
+
+Sign-off
+~~~~~~~~
+
+Sign-off on the routed ECO variant failed on data slew alone. Every other
+check passed::
+
+   FAIL  electrical   7 of 13 items passed, 56 s
+           fail slew/func/SS: 3 pins over; worst u_scatter.u_in_p3_s1.data_out[22]$_DFF_P_/D 0.3811 ns (at most 0.32), u_broadcast.u_bc_q3_s1.ctrl_out[0]$_DFF_P_/D 0.3543 ns (at most 0.32)
+   SIGNOFF FAIL mdx_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its other figures: setup +25.11 ps at SS, hold +11.71 ps in func and
++10.00 ps in shift at FF, clock slew 42.3 ps at TT, port register skew
+44.4 ps at SS (47.15 ps allowed), IR drop 1.68%, 488.7 mW, DRC clean.
+``make signoff`` ended at 09:25 with exit status 1, 5 h 01 min after it
+began.
+
+The own checks on rel-1 (``make own-checks`` beside the sign-off) passed
+every check but one: layout report, scan enable trace, scan enable timing
+(hold +40.45 ps at FF at the top), scan flush at both levels, transport
+latency (5 in, 4 out, 3,247 cycles at all eight partitions), flat timing
+(setup +13.60 ps at SS, hold +3.58 ps at FF), bus plan (every segment at
+least 94.3 ps) and the four-state reset check. ``make bus-plan-doc-check``
+failed, as it must on a new routed top: the committed tables came from run
+top-18.
+
+The release sign-off of the top was stopped by hand once the first one
+had failed on slew, since the release bars allow no open item.
+
+Cause
+~~~~~
+
+The three pins are on two hops, which the routed ECO handled in two
+different wrong ways:
+
+- hop_234 (u_in_p3_s1's data_out[22]) was 339.1 ps at SS on the swap ECO's
+  routes and was routed again with spacing. Its guide band on M6 (y = 157.32
+  to 159.03 um) lay over the top's M6 supply pair (VSS at 157.536 to
+  157.824 um, VDD at 157.92 to 158.208 um). The router took the free M6
+  track above the pair at y = 159.248 um, outside the band, and stepped onto
+  M7 at each of the pair's via sites, every 8 um. The hop went from 339.1
+  to 381.1 ps.
+- hop_1279 (u_bc_q3_s1's ctrl_out[0]) drives a flip-flop and the
+  station's clock gate. The ECO listed it as a hop with no row on its path
+  for a repeater (354.3 ps), but only routed two-pin nets again.
+
+Change (commit f025fb0, flow/common/eco_route.tcl): a net with one driver
+and no port is routed again whatever its number of loads. The guide band of
+each net routed again is moved by whole gcell rows, the nearest first,
+until no supply shape on its layer lies in it. The step stops (FLW-0998) if
+no such band lies within six rows.
+
+The top, run rel-2
+------------------
+
+Run rel-2 copied rel-1's partition and the top's base and swap ECO
+variants into a new build folder and ran ``make mdx_top-fix`` there at
+commit f025fb0 (12 threads), while rel-1's sign-off and own checks were
+still running, which slowed its first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (UTC, 2026-12-26)
+     - Start
+     - Wall time
+   * - Routed ECO pass 1 (27 hold buffers, 1 repeater, 34 hops routed
+       again, 14 bands moved off the M6 supply shapes; 2 violations left)
+     - 08:38
+     - 36.5 min
+   * - Routed ECO pass 2 (two nets left unfrozen; 0 violations)
+     - 09:14
+     - 24.5 min
+   * - Restore, finish, final report and GDS
+     - 09:39
+     - 4.5 min
+   * - Top sign-off (``--record``, 7 cores), with a release sign-off
+       (``--release``, 6 cores) beside it until 10:39
+     - 09:47
+     - 52 min
+   * - Top release sign-off (``--release``, 14 cores), again
+     - 10:39
+     - running when this was written
+   * - Own checks, beside them
+     - 09:43
+     - 33 min
+   * - ``make handoff`` and ``make handoff-check``, beside them
+     - 09:48
+     - 14 min
+
+The one run with both ``--release`` and ``--record`` was refused at once
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``), so the two ran side by side.
+
+The ECO's log shows the change at work::
+
+   eco_route: hop_1279 to be routed again
+   eco_route: 44 supply shapes on M6 kept out of the guide bands
+   eco_route: hop_234 band moved by 2 gcell rows, off the supply shapes on M6
+   eco_route: hop_1279 band moved by 1 gcell rows, off the supply shapes on M6
+   eco_route: 34 nets routed again 0.096 um from their neighbours on M6
+
+The flow's final report of the routed ECO variant: setup +25.11 ps at SS,
+hold +28.02 ps at SS and +10.0 ps at FF (eco_finish), no pin over the slew
+limit (worst slack against 320 ps: +11.5 ps).
+
+Sign-off (``--record``) passed every check but one::
+
+   PASS  electrical   13 of 13 items passed, 108 s
+   PASS  drc          3 of 3 items passed, 3114 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mdx_part: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL mdx_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The new build folder held the partition's databases but not its sign-off
+(build/signoff/mdx_part), which the levels check reads, and which also
+gives the top's power analysis the partitions' power: the run recorded
+13.86 mW for the top, against 488.7 mW in rel-1. The release run beside
+it would have failed the same way and was stopped. rel-1's partition
+sign-off of the same GDS was copied into the folder; the levels check then
+passed on its own (``--only levels``), and ``--record --only power``
+recorded 488.7 mW again. The release sign-off then ran once more, alone:
+
+   (running when this was written)
+
+
+The own checks on rel-2's top over rel-1's partition (``make own-checks``,
+then the two failed checks again):
+
+- layout report, scan enable trace, scan enable timing (hold +40.45 ps at
+  FF at the top, +21.82 ps in the partition), scan flush of the partition,
+  flat timing (setup +13.60 ps at SS; hold +3.58 ps at FF, the worst
+  crossing into a partition 3.6 ps, u_scatter.u_in_p1_s3.data_out[9] to
+  u_part1's in_data_pin[9]), bus plan (worst segment 163.5 ps, scatter p7
+  west-s1) and the four-state reset check passed;
+- scan flush of the top and transport latency failed to build their
+  Verilator benches: the hierarchical build ran Verilator twice at once on
+  the partition's netlist, and the C++ compiler then read a half-written
+  header (transport) or the linker missed the partition's library (scan
+  flush). Both logs of rel-1's passing builds show the same two runs, so
+  the build races at ``-j 2`` and up; run again alone, both passed (scan
+  flush through all six chains at the top, 178 s; transport 5 in, 4 out
+  and 3,247 cycles at all eight partitions, 111 s);
+- ``make bus-plan-doc-check`` failed against the tables of run top-18, and
+  passed once ``make bus-plan-doc`` had rewritten them from rel-2.
+
+The hand-off views were built from rel-1's partition and rel-2's top, and
+``make handoff-check`` passed (45 checks).
+
+.. image:: mdx_top-rel2-routed.png
+
+The routed ECO variant of run rel-2 from its GDS (scripts/gds_define_ghosts.py,
+scripts/routed_png.py).

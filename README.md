@@ -9,95 +9,83 @@ holds eight copies of the hardened partition `mdx_part` on a central spine,
 with the sequencer, phasor generator, code table, register port (`reg_clk`,
 10 ns) and the transport stations.
 
-![Routed top of run top-18 variant fix with the partitions merged, M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 cyan, the RAMs white](runs/mdx_top18-routed.png)
-
-The picture is drawn by scripts/routed_png.py from a copy of the top's
-6_final.gds in which the three RAM cells, which that file references without
-defining, are given empty definitions (scripts/gds_define_ghosts.py), so that
-KLayout draws no cell names over the layout.
+![Routed top of run rel-2 with the partitions merged: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 cyan](runs/mdx_top-rel2-routed.png)
 
 ## Targets and results
 
-The limits are those of signoff/mdx_part.limits.toml and
-signoff/mdx_top.limits.toml, and the records in runs/ give the reports
-behind each figure. Every figure names its run and the commit that recorded
-it. Run part-8 is the partition's ECO database
-(build/flow_part/results/asap7/mdx_part/eco), and run top-18 fix is the
-top's routed ECO variant on part-8's views
-(build/flow_top/results/asap7/mdx_top/fix), signed off at commit fe3462d
-with the figures recorded by the commit after it.
+The partition's figures come from run rel-1, one `make signoff` from an
+empty build folder at commit 078ef9f, whose partition databases are those
+of run part-8 byte for byte. The top's come from run rel-2: rel-1's top up
+to its swap ECO, with the routed ECO stage run again at commit f025fb0
+after rel-1's top failed sign-off on data slew (runs/make-signoff.rst). The
+own checks ran on rel-2's top over rel-1's partition. The limits are those
+of signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 
-| Target | Limit | Partition result | Top result | Run |
-| --- | --- | --- | --- | --- |
-| `clk` in func, every corner | setup and hold >= 0 at 943 ps, 28 ps setup and 8 ps hold uncertainty | setup +13.6 ps (SS), hold +0.9 ps (FF) | setup +16.3 ps (SS), hold +10.6 ps (FF) | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| `clk` in shift, every corner | setup and hold >= 0 at 10 ns | met, hold +0.9 ps (FF) | met, hold +9.8 ps (FF) | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| `reg_clk`, asynchronous to `clk` | setup and hold >= 0 at 10 ns | n/a | met | top-18 fix (fe3462d) |
-| Crossings and asynchronous inputs | 943 ps maximum delay | met | met | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Port budgets | `in_*` 400 ps, `out_credit` 380 ps, `out_*` 425 ps, `reg_*` 5 ns, other ports half their clock's period | n/a | met | top-18 fix (fe3462d) |
-| Synthesised cells | 56,000 partition, 28,000 top | 52,826 | 12,846 | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Die area | 21,400 um2 partition, 197,600 um2 top | 21,387 um2 | 197,591 um2 | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Routing layers | signals to M5 and supplies to M5 in the partition, signals to M7 and supplies to M9 at the top | met | met | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Static IR drop | 1% partition, 2% top | 0.71% | 1.68% | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Cycles per column, workload bench | 6,400 | 4,609 | 4,609 | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Transport and tile latency on the final netlists | 5 stages in and 4 out at every partition, `TILE_LATENCY` 3,247 cycles | n/a | 5 and 4 at all eight, 3,247 cycles | top-18 fix over part-8 |
-| Clock slew | 60 ps at TT | 38.9 ps | 38.5 ps | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Port register skew | 47 ps from the mean arrival | 13.4 ps | 45.4 ps at SS | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Data slew | 0.32 ns at SS | met | 0.296 ns | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| SLVT share | 28% | 12.3% | 2.2% | part-8 (a5e0b8f), top-18 fix |
-| Channels and spine | 10 um | n/a | channels 9.97 um, spine 9.99 um | top-18 fix |
-| Bus segment setup slack | 94.3 ps at SS | n/a | 190.3 ps worst (credit s4-sequencer) | top-18 fix |
-| Flat timing of the top over its partitions | setup and hold >= 0 | n/a | setup +13.1 ps (SS), hold +10.6 ps func and +9.8 ps shift (FF) | top-18 fix over part-8 |
-| `scan_en` to every SE pin, in shift with `scan_en` free | setup and hold >= 0 | met, hold +21.8 ps (FF) | met, hold +61.5 ps (FF) | part-8 (a5e0b8f), top-18 fix over part-8 |
-| Global routing | no overflow | 0 | 127 gcells over after repair with every net routed, 1 in the hops' own route | part-8 (a5e0b8f), top-18 |
-| Coverage | 90% of lines and branches | 100% and 100% | 99.9% and 99.9% | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Mutants caught | 85% of all, 70% of control logic | 100% and 100% | 27 of 30 and 17 of 20 | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Power, workload at TT | no limit | 59.4 mW | 488.7 mW | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| DRC, LVS, routing | clean | clean | clean | part-8 (a5e0b8f), top-18 fix (fe3462d) |
-| Full sign-off, both modes | SIGNOFF PASS | PASS | PASS | part-8 (a5e0b8f), top-18 fix (fe3462d) |
+| Target | Limit | Partition (rel-1) | Top (rel-2) |
+| --- | --- | --- | --- |
+| `clk` setup, func and shift, every corner | setup >= 0 at 943 ps (10 ns in shift), 28 ps uncertainty | +13.6 ps (SS) | +25.1 ps (SS) |
+| `clk` hold, func and shift, every corner | hold >= 0, 8 ps uncertainty | +0.87 ps func and shift (FF) | +11.7 ps func and +10.0 ps shift (FF) |
+| `reg_clk`, asynchronous to `clk` | setup and hold >= 0 at 10 ns | n/a | met |
+| Crossings and asynchronous inputs | 943 ps maximum delay | met | met |
+| Port budgets | `in_*` 400 ps, `out_credit` 380 ps, `out_*` 425 ps, `reg_*` 5 ns, other ports half their clock's period | n/a | met |
+| Synthesised cells | 56,000 partition, 28,000 top | 52,826 | 12,846 |
+| Die area | 21,400 um2 partition, 197,600 um2 top | 21,387 um2 | 197,591 um2 |
+| Routing layers | signals to M5 and supplies to M5 in the partition, signals to M7 and supplies to M9 at the top | met | met |
+| Static IR drop | 1% partition, 2% top | 0.71% | 1.68% (rel-1) |
+| Cycles per column, workload bench | 6,400 | 4,609 | 4,609 |
+| Transport and tile latency on the final netlists | 5 stages in and 4 out at every partition, `TILE_LATENCY` 3,247 cycles | n/a | 5 and 4 at all eight, 3,247 cycles (own check) |
+| Clock slew | 60 ps at TT | 38.9 ps | 42.3 ps |
+| Port register skew | 47.15 ps from the mean arrival | 13.4 ps | 44.4 ps at SS |
+| Data slew | 0.32 ns at SS | 0.293 ns | 0.308 ns |
+| SLVT share | 28% | 12.3% (own check) | 2.1% (own check) |
+| Channels and spine | 10 um | n/a | channels 9.97 um, spine 9.99 um (own check) |
+| Bus segment setup slack | 94.3 ps at SS | n/a | 163.5 ps worst, scatter p7 west-s1 (own check) |
+| Flat timing of the top over its partitions | setup and hold >= 0 | n/a | setup +13.6 ps (SS), hold +3.6 ps in func and shift (FF) (own check) |
+| `scan_en` to every SE pin, in shift with `scan_en` free | setup and hold >= 0 | hold +21.8 ps (FF) (own check) | hold +40.5 ps (FF) (own check) |
+| Global routing | no overflow after repair | 0 | 144 gcell tracks over after repair with every net routed, 0 in the hops' own route (rel-1) |
+| Slew before the ECO | 0.32 ns at SS on the routed database | n/a | 43 pins over, up to 389.3 ps (rel-1), 0 after the routed ECO |
+| Coverage | 90% of lines and branches | 100.0% and 100.0% | 99.9% and 99.9% |
+| Mutants caught | 85% of all, 70% of control logic | 100% and 100% | 27 of 30 and 17 of 20 |
+| Power, workload at TT | no limit | 59.4 mW | 488.7 mW |
+| DRC, LVS, routing | clean | clean | clean |
+| Full sign-off, both modes | SIGNOFF PASS | PASS, and PASS with the release bars | not yet: every check but levels passed on rel-2 (see Status) |
 
 The RAMs have typical-only timing views, so every path through them and
 both power figures are estimates.
 
 ## Status
 
-Both levels are signed off in both modes. Run part-8 gives SIGNOFF PASS
-mdx_part (27 passed), and a rebuild from the committed files in an empty
-folder gave the same databases byte for byte (runs/mdx_part-route.rst). Run
-top-18 fix gives SIGNOFF PASS mdx_top (29 passed) with signoff/pending
-empty (runs/mdx_top-route.rst, run top-18). Its hops between stations have
-one BUFx16f driver each and no repeater, and are routed alone on M6 and
-M7; the routed ECO routed 33 coupled hops again with 0.096 um of spacing
-and put in 125 hold buffers. On top-18 fix over part-8 the layout report,
-scan enable trace, scan enable timing, scan flush, transport latency, flat
-timing, bus plan, `make bus-plan-doc-check` and four-state reset check pass
-(`make own-checks`, 2026-12-26; the scan enable trace and the bus plan's
-tables passed once the trace counted hold delay cells as buffers and the
-tables were regenerated, see runs/own-checks-fail.rst). The RTL is frozen
-at commit 4a61994. Its one change since, the saturation flags on the credit
-return (7173baa), is listed with its reason in runs/README.rst. CI passed,
-15 of 15, in 921 s on 8 cores at commit ebf4044 (1,560 s on 4 cores at
-fe3462d).
+The partition is signed off: SIGNOFF PASS mdx_part in run rel-1 (28
+passed), and with the release bars (29 passed). The top is not signed off at this commit. Run rel-2's sign-off passed
+every check but levels, which failed because its build folder lacked the
+partition's own sign-off; its release sign-off was running when this was
+written.
 
-These items are not signed off or not yet shown:
+`make signoff` ran through from an empty folder for the first time in run
+rel-1, in 5 h 01 min, and failed twice: the top's sign-off on data slew
+(3 pins on two hops, up to 0.381 ns), and `make bus-plan-doc-check`, whose
+tables still came from run top-18. The routed ECO's cause was fixed at
+commit f025fb0, and run rel-2 ran that stage again on rel-1's databases.
+On rel-2 every own check passes: two Verilator bench builds had to be run
+again after a build race, and the bus plan's tables were regenerated
+(runs/make-signoff.rst). The hand-off views come from rel-1's partition and
+rel-2's top, and `make handoff-check` passes (45 checks). CI last passed,
+15 of 15, in 908 s at commit 078ef9f. The RTL is frozen at commit 4a61994
+(one change since, runs/README.rst).
 
-- No top has yet been built by the committed flow in one go from an empty
-  folder, and `make signoff` has not run through. Run top-18 came from
-  run top-17's synthesis and floorplan, its global-route step ran without
-  the hops' own route, which ran as a step of its own on that step's
-  database, and it was placed with each `out_data` pin at its register's
-  height, before the flow kept each partition's word together in bit order
-  (runs/mdx_top-route.rst, run top-18).
-- The top's global routes after repair, with every net routed together,
-  end 127 gcells over at the spine's west end; the hops' own route then
-  takes the hops out of the spine, and detailed routing ends at 0
-  violations.
-- The top's port register skew is 45.4 ps at SS against 47 ps, its setup
-  margin 16.3 ps, and its shift hold 9.8 ps at FF.
-- The hand-off views in build/handoff come from part-8 and top-15 fix
-  (`make handoff` at commit 8edc734, `make handoff-check` PASS, 45 checks),
-  not from run top-18 or a release run of `make signoff`.
+Open at this commit:
 
-Every known weakness, with its figure and the run that gave it, is listed in
+- No single `make signoff` at the flow's current commit has run from an
+  empty folder; rel-2 reran only the routed ECO stage. Release 1.0 is not
+  tagged until one has.
+- The top's global routes are 144 gcell tracks over after repair, all in
+  the spine's west end, and its first routing has 43 pins over the slew
+  limit; the routed ECO clears them.
+- Thin margins at the top: port register skew 44.4 ps against 47.15 ps,
+  hold 10.0 ps in shift at FF, and 3.6 ps at FF on a crossing into a
+  partition in the flat timing.
+
+Every known weakness, with its figure and the run that gave it, is in
 runs/weaknesses.rst.
 
 ## Tools
@@ -116,39 +104,11 @@ runs/weaknesses.rst.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | Sign-off of design, bench and coverage at both levels, mutants at the top, the partition's flow to global placement with its checks, early sign-off at both levels and the floorplan checks |
-| `make signoff` | Both levels from the sources to GDS, `signoff run ... --record` on each, and the own checks. It takes a few hours and logs each step's times in build/logs/signoff_steps.log |
-| `make signoff-part`, `make signoff-top` | One level's flow and sign-off |
-| `make own-checks` | Every own check below on the final databases, each run even when an earlier one fails |
-| `make layout-report` | Utilisation, SLVT share, channels, clock insertion and skew |
-| `make scan-enable` | Trace of `scan_en` to every scan flip-flop and partition through buffers alone |
-| `make scan-flush-part`, `make scan-flush-top` | Scan flush through every chain |
-| `make xprop` | Four-state reset check at both levels |
-| `make scan-enable-timing` | Setup and hold from `scan_en` to every SE pin in shift with `scan_en` free, at SS and FF, on the partition and on the top flat |
-| `make transport-latency` | Transport and tile latency at all eight partitions, simulated on the final netlists |
-| `make flat-timing` | Flat timing of the top over its partitions, every mode and corner |
-| `make bus-plan` | Stations, repeaters, layers and segment slack against the budget |
-| `make bus-plan-doc`, `make bus-plan-doc-check` | Rewrite the generated tables of doc/bus_plan.rst, or fail on any difference from the routed top |
-| `make handoff`, `make handoff-check` | Write both levels' views and their manifest into build/handoff, or fail on a missing, empty or foreign view |
-| `make mdx_part-finish`, `make mdx_top-finish` | One level's flow to GDS, with the stages also as `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` |
-| `make mdx_part-eco`, `make mdx_top-eco`, `make mdx_top-fix` | Swap ECO on a level's routed database, then the top's ECO with new cells and routes, which gives its final database |
-| `make mdx_part-views` | The partition's LEF, Liberty at three corners, GDS and mean register arrival, for the top |
-| `make cases`, `make model-test` | Bench cases from the reference model, and the model's own checks |
+| `make ci` | The test command: design, bench and coverage at both levels, mutants at the top, both flows to placement with their checks and early sign-off |
+| `make signoff` | Both levels from the sources to GDS, `signoff run ... --record` on each, and `make own-checks`; 5 h 01 min in run rel-1, with each step's times in build/logs/signoff_steps.log |
+| `make own-checks` | Layout report, scan enable trace and timing, scan flush, transport latency on the final netlists, flat timing, bus plan and its document's check, four-state reset check |
+| `make handoff`, `make handoff-check` | The hand-off views in build/handoff, and their check |
+| `make bus-plan-doc`, `make bus-plan-doc-check` | Regenerate doc/bus_plan.rst's tables from the routed top, or fail on a difference |
 
-The checks read `MDX_PART_FINAL` and `MDX_TOP_FINAL`, which default to the
-partition's ECO database in build/flow_part and the top's routed ECO variant
-in build/flow_top, where run top-18 fix stands. Build output
-goes to build/, which can be a link to a cache folder.
-
-## Layout of the repository
-
-| Folder | Contents |
-| --- | --- |
-| rtl/, sim/ | SystemVerilog, and simulation models of the RAMs and the clock gate |
-| model/, tests/ | Reference model, its test vectors and the four-state reset benches |
-| tb/ | Top-level testbench and unit benches |
-| constraints/, flow/ | SDC for both levels and modes, flow settings and hooks |
-| signoff/ | Sign-off configuration, locked limits and open items |
-| scripts/ | Own checks, hand-off, ROM and vector generators, pictures |
-| doc/ | Specification, interface, bus plan, integration notes and design review |
-| runs/ | Run table, run records, weaknesses and layout pictures |
+doc/integration.rst lists the views, the flow's other targets and how to
+rebuild. build/ may be a link to a cache folder.
