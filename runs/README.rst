@@ -352,7 +352,7 @@ this file give the tool's lines, the diagnosis and the fix.
      - make-signoff
    * - rel-2
      - mdx_top (rel-1's databases up to the swap ECO, routed ECO again at commit f025fb0: hops with several loads routed again, guide bands off the M6 supply pairs)
-     - routed ECO (variant fix), GDS; SIGNOFF FAIL mdx_top on levels alone in the record run (partition sign-off missing from the folder); release run: running when this was written
+     - routed ECO (variant fix), GDS; SIGNOFF FAIL mdx_top on levels alone in the record run (partition sign-off missing from the folder); release run: SIGNOFF PASS mdx_top with the release bars (30 passed)
      - +25.11 (routed ECO)
      - 0
      - +10.0 at FF (routed ECO)

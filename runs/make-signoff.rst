@@ -264,7 +264,7 @@ still running, which slowed its first pass.
      - 52 min
    * - Top release sign-off (``--release``, 14 cores), again
      - 10:39
-     - running when this was written
+     - 29 min (DRC 29 min)
    * - Own checks, beside them
      - 09:43
      - 33 min
@@ -305,7 +305,18 @@ sign-off of the same GDS was copied into the folder; the levels check then
 passed on its own (``--only levels``), and ``--record --only power``
 recorded 488.7 mW again. The release sign-off then ran once more, alone:
 
-   (running when this was written)
+   PASS  electrical   13 of 13 items passed, 101 s
+   PASS  drc          3 of 3 items passed, 1740 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mdx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup +25.11 ps at SS, hold +11.71 ps in func and +10.00 ps
+in shift at FF, data slew 0.3085 ns at SS (u_gather.u_east.data_out[3]),
+clock slew 42.3 ps at TT, port register skew 44.4 ps at SS (47.15 ps
+allowed), IR drop 1.68%, 488.7 mW at TT, 99.93% of lines and 99.87% of
+branches covered, 27 of 30 mutants caught (17 of 20 in control logic),
+DRC clean.
 
 
 The own checks on rel-2's top over rel-1's partition (``make own-checks``,

@@ -31,7 +31,7 @@ of signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 | Synthesised cells | 56,000 partition, 28,000 top | 52,826 | 12,846 |
 | Die area | 21,400 um2 partition, 197,600 um2 top | 21,387 um2 | 197,591 um2 |
 | Routing layers | signals to M5 and supplies to M5 in the partition, signals to M7 and supplies to M9 at the top | met | met |
-| Static IR drop | 1% partition, 2% top | 0.71% | 1.68% (rel-1) |
+| Static IR drop | 1% partition, 2% top | 0.71% | 1.68% |
 | Cycles per column, workload bench | 6,400 | 4,609 | 4,609 |
 | Transport and tile latency on the final netlists | 5 stages in and 4 out at every partition, `TILE_LATENCY` 3,247 cycles | n/a | 5 and 4 at all eight, 3,247 cycles (own check) |
 | Clock slew | 60 ps at TT | 38.9 ps | 42.3 ps |
@@ -48,18 +48,19 @@ of signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 | Mutants caught | 85% of all, 70% of control logic | 100% and 100% | 27 of 30 and 17 of 20 |
 | Power, workload at TT | no limit | 59.4 mW | 488.7 mW |
 | DRC, LVS, routing | clean | clean | clean |
-| Full sign-off, both modes | SIGNOFF PASS | PASS, and PASS with the release bars | not yet: every check but levels passed on rel-2 (see Status) |
+| Full sign-off, both modes | SIGNOFF PASS | PASS (28 passed), and PASS with the release bars (29) | PASS with the release bars (30 passed) |
 
 The RAMs have typical-only timing views, so every path through them and
 both power figures are estimates.
 
 ## Status
 
-The partition is signed off: SIGNOFF PASS mdx_part in run rel-1 (28
-passed), and with the release bars (29 passed). The top is not signed off at this commit. Run rel-2's sign-off passed
-every check but levels, which failed because its build folder lacked the
-partition's own sign-off; its release sign-off was running when this was
-written.
+Both levels are signed off, with signoff/pending empty. The partition
+gives SIGNOFF PASS mdx_part in run rel-1 (28 passed), and with the release
+bars (29 passed). The top gives SIGNOFF PASS mdx_top with the release bars
+in run rel-2 (30 passed). Its sign-off with `--record` before that passed
+every check but levels, because rel-2's build folder, put together from
+rel-1's, lacked the partition's own sign-off (runs/make-signoff.rst).
 
 `make signoff` ran through from an empty folder for the first time in run
 rel-1, in 5 h 01 min, and failed twice: the top's sign-off on data slew
