@@ -264,12 +264,12 @@ includes them is an estimate.
      - 59.4 mW, of which 38.7 mW in its six RAMs
      - its M5 supply pins
      - 0.71% (4.95 mV), share 1%
-     - part-8
+     - rel-1 (as part-8)
    * - ``mdx_top``
-     - 489.3 mW, of which 474.8 mW in the eight partitions
+     - 488.7 mW, of which 474.8 mW in the eight partitions
      - the M9 bumps
      - 1.68% (11.8 mV), share 2%
-     - top-15, variant fix
+     - rel-2, variant fix (release sign-off)
 
 The supply is 0.7 V. The top's IR-drop analysis draws each partition's
 59.4 mW at that partition's M5 supply pins. The drops of the two levels add,

@@ -303,7 +303,7 @@ gives the top's power analysis the partitions' power: the run recorded
 it would have failed the same way and was stopped. rel-1's partition
 sign-off of the same GDS was copied into the folder; the levels check then
 passed on its own (``--only levels``), and ``--record --only power``
-recorded 488.7 mW again. The release sign-off then ran once more, alone:
+recorded 488.7 mW again. The release sign-off then ran once more, alone::
 
    PASS  electrical   13 of 13 items passed, 101 s
    PASS  drc          3 of 3 items passed, 1740 s
