@@ -70,8 +70,8 @@ commit f025fb0, and run rel-2 ran that stage again on rel-1's databases.
 On rel-2 every own check passes: two Verilator bench builds had to be run
 again after a build race, and the bus plan's tables were regenerated
 (runs/make-signoff.rst). The hand-off views come from rel-1's partition and
-rel-2's top, and `make handoff-check` passes (45 checks). CI last passed,
-15 of 15, in 908 s at commit 078ef9f. The RTL is frozen at commit 4a61994
+rel-2's top, and `make handoff-check` passes (45 checks). CI passed, 15 of
+15, in 1,085 s on 12 cores at commit f201a33. The RTL is frozen at commit 4a61994
 (one change since, runs/README.rst).
 
 Open at this commit:
