@@ -80,7 +80,8 @@
       "+test=reg_reset_sweep",
       "+test=target +reg_period_ns=4",
       "+test=thresholds +reg_period_ns=4",
-      "+test=saturation +reg_period_ns=4"
+      "+test=saturation +reg_period_ns=4",
+      "+test=credit_reload +reg_period_ns=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -344,7 +344,11 @@ is open only while ``STATUS.IDLE`` is 1. A ``CODE_CMD`` write or a
 memory, the address and the limit as they were, and sets
 ``STATUS.ACCESS_ERROR``. A write of ``CREDIT_LIMIT`` below 128 sets it to
 128, the least with which the block makes progress. A write of
-``CREDIT_LIMIT`` also sets ``CREDIT_COUNT`` to the new limit.
+``CREDIT_LIMIT`` sets ``CREDIT_COUNT`` to the new limit minus the beats
+whose credits have not yet returned, counting a pulse in the cycle of the
+write. While more beats are outstanding than the new limit, ``CREDIT_COUNT``
+reads 0, and it rises only once the credits of the beats over the limit
+have returned.
 
 Conflicts
 ~~~~~~~~~

@@ -681,8 +681,13 @@ edge, and has these runs:
        reaches the output) and at its maximum
    * - ``saturation``
      - Canceller and output saturation and the ``SATURATION`` register
+   * - ``credit_reload``
+     - ``CREDIT_LIMIT`` written while the angle stage holds beats: at the
+       same limit, below the beats held, and while credits return in every
+       cycle; the angle stage's buffer is checked at every beat
 
-Every run also checks that the first output beat of each tile comes exactly
+Every run but ``credit_reload``, whose angle stage holds its credits, also
+checks that the first output beat of each tile comes exactly
 ``TILE_LATENCY`` cycles after its last input beat. Assertions in the RTL
 check that no tile RAM sees a read and a write in one cycle, that sweeps are
 at least 128 cycles apart and keep the read phase, that write-backs end by

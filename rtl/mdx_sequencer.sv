@@ -261,20 +261,26 @@ module mdx_sequencer
 
   assign running = in_frame || (bank_full != '0) || proc_active || write_back_pending || (drain != '0);
 
-  // Credits
+  // Credits. The balance is CREDIT_LIMIT minus the beats whose credits have
+  // not returned. A CREDIT_LIMIT write moves it by the change of the limit,
+  // so the beats still outstanding stay counted; below a new limit smaller
+  // than they are, the balance is negative, CREDIT_COUNT reads 0, and that
+  // many returned credits make up the shortfall before the count rises.
   logic take;
   logic give;
+  logic signed [10:0] credit_balance;
+  logic signed [10:0] limit_change;
 
   assign take = issue && (pass == 2'd2);
   assign give = credit && (take || (credit_count < credit_limit));
+  assign limit_change = credit_load ? (11'(credit_load_value) - 11'(credit_limit)) : 11'sd0;
+  assign credit_count = credit_balance[10] ? 10'd0 : credit_balance[9:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_count <= 10'(OUT_CREDITS);
-    end else if (credit_load) begin
-      credit_count <= credit_load_value;
+      credit_balance <= 11'(OUT_CREDITS);
     end else begin
-      credit_count <= credit_count - (take ? SWEEP_CREDITS : 10'd0) + 10'(give);
+      credit_balance <= credit_balance - (take ? 11'(SWEEP_CREDITS) : 11'sd0) + 11'(give) + limit_change;
     end
   end
 
@@ -352,7 +358,7 @@ module mdx_sequencer
     end
     if (checking && rst_n) begin
       assert (!(issue && (drain != '0)) || ((sweep_distance >= CHIRPS) && (!sweep_distance[0] || (sweep_distance > SWEEP_WRITE_DONE))));
-      assert (credit_count <= credit_limit);
+      assert (credit_balance <= $signed(11'(credit_limit)));
     end
   end
 

@@ -60,6 +60,12 @@ proc bus_plan::segments { } {
     lappend found [list gather "p$part s3-east" ${station}3 u_gather.u_east [list from ${station}3 to u_gather.u_east]]
   }
   set station u_gather.u_credit_s
+  # Each output chain's last station sends its partition's two saturation
+  # flags into the credit return's first station
+  for {set part 0} {$part < 8} {incr part} {
+    set from u_gather.u_out_p${part}_s3
+    lappend found [list credit "p$part s3-credit" $from ${station}1 [list from $from to ${station}1]]
+  }
   lappend found [list credit "s1-s2" ${station}1 ${station}2 [list to ${station}2]]
   lappend found [list credit "s2-s3" ${station}2 ${station}3 [list to ${station}3]]
   lappend found [list credit "s3-s4" ${station}3 ${station}4 [list to ${station}4]]

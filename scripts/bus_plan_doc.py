@@ -356,13 +356,22 @@ def reset_table(distribution, segments):
                        "Repeaters", "Segment slack (ps)"], rows)
 
 
-def saturation_table(distribution):
+def credit_port_table(distribution, segments):
+    """The hop from out_credit into the credit return. The saturation flags'
+    hops into it are credit segments, with their slack in that table."""
+    credit_segments = {row["segment"] for row in segments if row["group"] == "credit"}
     rows = []
     for row in hops(distribution, "saturation"):
+        if re.fullmatch(r"p\d s3-credit", row["name"]):
+            if row["name"] not in credit_segments:
+                raise Failure(f"saturation hop {row['name']} is not a credit segment")
+            continue
         rows.append([row["name"], literal(row["from"]), row["bits"], f"{row['span_um']:.1f}",
                      f"{row['wire_um'] / row['bits']:.1f}", f"{row['longest_um']:.1f}",
                      main_layers(row["layers"]), repeater_text(row), places_text(row["places"])])
-    return list_table("Saturation flags and credit into the credit return",
+    if [row[0] for row in rows] != ["port-s1"]:
+        raise Failure("the credit port's hop into the credit return is not in the tables")
+    return list_table("Credit port into the credit return",
                       ["Hop", "From", "Bits", "Span (um)", "Wire per bit (um)", "Longest net (um)",
                        "Main layers", "Repeaters", "Repeater places"], rows)
 
@@ -442,7 +451,7 @@ def build_tables(stations, segments, distribution, repeaters, scan_timing):
     for group in GROUPS:
         tables[f"{group}-stations"] = station_table(group, stations)
         tables[f"{group}-segments"] = segment_table(group, segments)
-    tables["saturation"] = saturation_table(distribution)
+    tables["credit-port"] = credit_port_table(distribution, segments)
     tables["reset-synchroniser"] = reset_point_table(distribution)
     tables["reset"] = reset_table(distribution, segments)
     tables["test-trees"] = tree_table(distribution)

@@ -649,6 +649,94 @@ module mdx_tb;
     if (u_checker.latencies.size() < 2) fail("the paused tile did not start from idle");
   endtask
 
+  // CREDIT_LIMIT written while the angle stage still holds beats: the count
+  // keeps the beats whose credits have not returned (interface, Code table),
+  // so no sweep of the next frame overruns the angle stage's buffer
+  task automatic test_credit_reload();
+    longint start;
+    load_case("short");
+    load_code();
+    program_case(512);
+
+    // Frame 1: the angle stage credits the first 92 sweeps and holds the last four
+    u_angle.hold_at = u_angle.returned + TILE_OUTPUTS - 4 * SWEEP_BEATS;
+    start_case(1'b1);
+    wait_outputs();
+    stop_with_beats_held(4 * SWEEP_BEATS);
+    frames_since_reset += case_frames;
+
+    // The same limit again, as a driver that writes every register does
+    write(CREDIT_LIMIT, 512);
+    u_angle.change_limit(512);
+    expect_value(CREDIT_LIMIT, 32'hFFFF_FFFF, 512, "CREDIT_LIMIT rewritten with 512 beats held");
+    expect_value(CREDIT_COUNT, 32'hFFFF_FFFF, 0, "CREDIT_COUNT after CREDIT_LIMIT 512 with 512 beats held");
+
+    // Frame 2: sent at once, while the angle stage reads again 6,000 cycles later
+    u_checker.latency_check = 1'b0;
+    start_case(1'b1);
+    start = u_checker.cycle;
+    while (u_checker.cycle - start < 6000) @(posedge clk);
+    if (u_checker.received != 0) fail("output before the angle stage returned a credit");
+    u_angle.hold_at = -1;
+    wait_outputs();
+    end_case(0);
+
+    // Frame 3 holds the last four sweeps again, and the limit falls to 256,
+    // below the 512 beats held: the count reads 0 until 256 credits are back
+    u_angle.hold_at = u_angle.returned + TILE_OUTPUTS - 4 * SWEEP_BEATS;
+    start_case(1'b1);
+    wait_outputs();
+    stop_with_beats_held(4 * SWEEP_BEATS);
+    frames_since_reset += case_frames;
+    write(CREDIT_LIMIT, 256);
+    u_angle.change_limit(256);
+    credit_limit = 256;
+    expect_value(CREDIT_LIMIT, 32'hFFFF_FFFF, 256, "CREDIT_LIMIT of 256 with 512 beats held");
+    expect_value(CREDIT_COUNT, 32'hFFFF_FFFF, 0, "CREDIT_COUNT after CREDIT_LIMIT 256 with 512 beats held");
+
+    // Frame 4: its first sweep waits for 384 credits; the angle stage holds
+    // the frame's last two sweeps
+    start_case(1'b1);
+    start = u_checker.cycle;
+    while (u_checker.cycle - start < 6000) @(posedge clk);
+    if (u_checker.received != 0) fail("output before the angle stage returned a credit");
+    u_angle.hold_at = u_angle.returned + 4 * SWEEP_BEATS + TILE_OUTPUTS - 2 * SWEEP_BEATS;
+    wait_outputs();
+    stop_with_beats_held(2 * SWEEP_BEATS);
+    frames_since_reset += case_frames;
+
+    // The angle stage returns a credit in every cycle while CREDIT_LIMIT is
+    // written: a pulse in the cycle of the write counts like any other
+    u_angle.hold_at = -1;
+    repeat (16) @(posedge clk);
+    write(CREDIT_LIMIT, 384);
+    u_angle.change_limit(384);
+    credit_limit = 384;
+    if (u_angle.occupancy() == 0) fail("the angle stage emptied before CREDIT_LIMIT was written");
+    while (u_angle.occupancy() != 0) @(posedge clk);
+    repeat (12) @(posedge clk);
+    expect_value(CREDIT_LIMIT, 32'hFFFF_FFFF, 384, "CREDIT_LIMIT of 384 written during credit returns");
+    expect_value(CREDIT_COUNT, 32'hFFFF_FFFF, 384, "CREDIT_COUNT after CREDIT_LIMIT 384 during credit returns");
+    u_checker.disarm();
+  endtask
+
+  // Clear ENABLE after the last output beat and wait for IDLE, with beats
+  // still in the angle stage
+  task automatic stop_with_beats_held(input int held);
+    logic [31:0] status;
+    int polls = 0;
+    write(CONTROL, 0);
+    do begin
+      read(STATUS, status);
+      polls++;
+    end while (!status[1] && polls < 40);
+    if (!status[1]) fail("STATUS.IDLE did not rise after the last output beat");
+    if (u_angle.occupancy() != held) begin
+      fail($sformatf("the angle stage holds %0d beats at IDLE, expected %0d", u_angle.occupancy(), held));
+    end
+    u_checker.disarm();
+  endtask
+
   // Test mode, both resets from a random state, then a main reset and
   // register port resets during traffic, all on one load of the code table
   task automatic test_resets();
@@ -1208,6 +1296,7 @@ module mdx_tb;
       "target":            run_case("target", -1);
       "thresholds":        test_thresholds();
       "saturation":        test_saturation();
+      "credit_reload":     test_credit_reload();
       default:           fail({"unknown test ", test_name});
     endcase
     finish_run();

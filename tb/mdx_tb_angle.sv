@@ -17,6 +17,10 @@ module mdx_tb_angle (
   bit     pulse_in_reset = 1'b0;
   int     extra_left = 0;
 
+  // Beats are read and credited only while fewer than hold_at have been
+  // credited since reset or set_limit; -1 reads without a hold
+  longint hold_at = -1;
+
   longint cycle = 0;
   longint due[$];
   longint received = 0;
@@ -41,6 +45,12 @@ module mdx_tb_angle (
     received = 0;
     returned = 0;
     due.delete();
+  endfunction
+
+  // Take a new limit with the beats still in the buffer, as a CREDIT_LIMIT
+  // write while beats are outstanding keeps them
+  function automatic void change_limit(input int value);
+    limit = value;
   endfunction
 
   function automatic int occupancy();
@@ -78,7 +88,8 @@ module mdx_tb_angle (
       end
 
       // Drain a beat and return its credit
-      if (due.size() > 0 && cycle >= due[0] && cycle - last_drain >= interval) begin
+      if (due.size() > 0 && cycle >= due[0] && cycle - last_drain >= interval &&
+          (hold_at < 0 || returned < hold_at)) begin
         void'(due.pop_front());
         returned++;
         last_drain = cycle;

@@ -46,6 +46,9 @@ module mdx_tb_checker (
   bit     reset_acted = 1'b0;
   bit     enable_possible = 1'b0;
 
+  // Check TILE_LATENCY on tiles that start from idle with credits to spare
+  bit     latency_check = 1'b1;
+
   int     accepted = 0;
   int     received = 0;
   longint last_output = -100000;
@@ -185,7 +188,7 @@ module mdx_tb_checker (
         if (accepted % TILE_BEATS == 0 && accepted / TILE_BEATS <= MAX_TILES) begin
           automatic int tile = accepted / TILE_BEATS - 1;
           tile_accept[tile] = cycle;
-          tile_idle[tile] = received == tile * TILE_OUTPUTS && cycle - last_output >= IDLE_GAP &&
+          tile_idle[tile] = latency_check && received == tile * TILE_OUTPUTS && cycle - last_output >= IDLE_GAP &&
                             cycle - last_credit >= 8;
           $display("[%0t] tile %0d taken in, %0d beats", $realtime, tile, accepted);
         end
