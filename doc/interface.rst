@@ -68,7 +68,7 @@ mean clock arrival at the port registers.
      - in
      - 1
      - clk
-     - One output beat's buffer space returned, a pulse a beat
+     - One output beat's buffer space returned, one credit for each cycle at 1
    * - ``reg_clk``
      - in
      - 1
@@ -164,9 +164,10 @@ A beat is transferred on a rising edge of clk at which ``in_valid`` and
 on ``in_valid``. Beats follow the tile order of the specification, tile after
 tile, and the first beat of a frame has ``in_first`` set.
 
-``in_ready`` is 1 only while the block is enabled, out of reset and the idle
-bank has room. It is 0 from the first edge after the synchronised reset is
-asserted until every partition has left reset.
+``in_ready`` is 1 only while the block is enabled or completing the frame
+in progress, out of reset and the idle bank has room. ``in_ready`` falls on
+the third clk edge after rst_n falls, so a beat can still be taken on each
+of the first three, and it stays 0 until every partition has left reset.
 
 Frame alignment
 ~~~~~~~~~~~~~~~
@@ -221,7 +222,9 @@ The port is a four-phase handshake in reg_clk. You set ``reg_write``,
 access in clk and raises ``reg_ack``, with ``reg_rdata`` valid for a read.
 You lower ``reg_req``, and the block lowers ``reg_ack``. The next request may
 be raised once ``reg_ack`` is 0. The address, data and direction must stay
-stable while ``reg_req`` or ``reg_ack`` is 1.
+stable while ``reg_req`` or ``reg_ack`` is 1. At the rated clocks,
+``reg_ack`` rises within five reg_clk cycles of ``reg_req``. A request made
+while the main domain is in reset waits until it leaves reset.
 
 Registers are 32 bits at word addresses. Unused bits read 0 and ignore
 writes. An address that is not listed reads 0, and a write to it has no
@@ -248,7 +251,7 @@ effect. Both are acknowledged.
    * - 0x02
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x00000002 (``IDLE``)
      - [0] ``RUNNING``, [1] ``IDLE``, [2] ``WAITING``, [8] ``ALIGN_ERROR``, [9] ``ACCESS_ERROR``
    * - 0x03
      - ``FRAME_TILES``
@@ -312,11 +315,13 @@ effect. Both are acknowledged.
      - [27:0] word bits 59 to 32
    * - 0x13
      - ``CODE_CMD``
-     - WO while idle
+     - WO while idle, reads 0
      - 0
      - [0] ``WRITE``, [1] ``READ``
 
-``STATUS.RUNNING`` is 1 while a frame is being taken in or processed.
+``STATUS.RUNNING`` is 1 from a frame's first beat until its last write-back
+is done and its last output beat has left ``out_data``, including waits for
+input and for credits.
 ``STATUS.IDLE`` is 1 while ``ENABLE`` is 0 and no frame is in progress, which
 includes every sweep's write-back and output. ``STATUS.WAITING`` is 1 while
 ``ENABLE`` is 1 and the input waits for a frame start. Writing 1 to a sticky bit clears it.
@@ -341,7 +346,7 @@ complete when ``reg_ack`` rises.
 The phasor generator reads the code table during every sweep, so the window
 is open only while ``STATUS.IDLE`` is 1. A ``CODE_CMD`` write or a
 ``CREDIT_LIMIT`` write while ``IDLE`` is 0 is acknowledged, leaves the
-memory, the address and the limit as they were, and sets
+memory, the window registers and the limit as they were, and sets
 ``STATUS.ACCESS_ERROR``. A write of ``CREDIT_LIMIT`` below 128 sets it to
 128, the least with which the block makes progress. A write of
 ``CREDIT_LIMIT`` sets ``CREDIT_COUNT`` to the new limit minus the beats
@@ -370,10 +375,13 @@ Conflicts
      - The access completes exactly once. If the clk side performed it before
        the reset, a read returns the value before reset and a write is then
        undone by the reset. Otherwise it is performed after the reset ends.
-       Which of the two happens is free.
+       Which of the two happens is free. A request raised less than two clk
+       cycles after rst_n falls counts as raised during the reset: either
+       outcome, exactly once.
    * - reg_rst_n asserted during a register access
      - The access is abandoned. A write may or may not have been performed.
-       ``reg_ack`` is 0 until the next request.
+       ``reg_ack`` is 0 until the next request. Lower ``reg_req`` while
+       reg_rst_n is asserted (reset the master with the port).
    * - ``out_credit`` pulses beyond ``CREDIT_LIMIT``
      - Ignored
 
@@ -461,11 +469,12 @@ every output comes from one. All pins are on the spine edge.
    * - ``st_cancel_sat``
      - out
      - 1
-     - One-cycle pulse: the canceller saturated a residual
+     - 1 in the write-back cycle (S + n + 7) of each word, samples n and
+       n + 1, in which a residual saturated
    * - ``st_out_sat``
      - out
      - 1
-     - One-cycle pulse: the output stage saturated a sample
+     - 1 in the cycle of each output sample that saturated
    * - ``test_mode``
      - in
      - 1
@@ -508,8 +517,10 @@ pin register.
 - Every write-back of a sweep is done by cycle S + ``SWEEP_WRITE_DONE``.
 - A pass-2 sweep's 128 output samples leave the partition's output registers
   on consecutive cycles from S + ``PART_OUT_LATENCY``.
-- The partition leaves reset ``PART_RESET_DELAY`` cycles after its ``rst_n``
-  pin register releases.
+- Samples of tile k + 2 may arrive from the cycle after the last write-back
+  of tile k (S + ``SWEEP_WRITE_DONE`` + 1 of its last sweep).
+- Inputs count from cycle R + ``PART_RESET_DELAY``, R being the first cycle
+  in which the ``rst_n`` pin register holds 1.
 
 The three constants are in ``mdx_pkg`` and in the specification's pipeline
 table.

@@ -424,7 +424,7 @@ The partition's constants are in ``mdx_pkg``. Cycle S is the cycle in which
      - S + 155
    * - Partition reset pipeline after its pin register (``PART_RESET_DELAY``)
      - 1
-   * - Tile's last input beat to its first output beat, block idle, credits available (``TILE_LATENCY``)
+   * - From the edge that takes the tile's last beat to the edge after which its first output beat is on ``out_data``, block idle, credits available (``TILE_LATENCY``)
      - 3,247
 
 ``TILE_LATENCY`` is 24 sweeps of passes 0 and 1 (3,072 cycles), the
@@ -599,10 +599,9 @@ RAM that no reset touches, so it keeps its contents through both resets.
 Only the window registers ``CODE_ADDR``, ``CODE_DATA_LO`` and
 ``CODE_DATA_HI`` return to their reset values.
 
-in_ready falls on the first clock edge at which the synchronised reset is
-asserted, and the input logic enters reset one edge later, so no beat is
-accepted by logic that is in reset. in_ready stays low after release until
-every partition's reset has been released.
+The input logic enters reset one edge after in_ready falls (Girder-MDX
+interface, section Input stream), so no beat is accepted by logic that is
+in reset.
 
 The minimum length of rst_n is 16 clk cycles with clk running.
 
