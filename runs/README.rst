@@ -360,6 +360,46 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0 (routed ECO's 2nd pass); 0 pins over the slew limit
      - 197,591
      - make-signoff
+   * - rel-3 partition
+     - mdx_part (``make signoff-part-flow`` at commit 7d24806, sign-off at f37e090)
+     - GDS, swap ECO, views; SIGNOFF PASS mdx_part (28 passed, and 29 with the release bars); netlist equal to rel-1's
+     - +13.6
+     - 0
+     - +0.87 at FF
+     - 0
+     - 0
+     - 21,387
+     - make-signoff
+   * - rel-3
+     - mdx_top (steps of ``make signoff`` at commit f37e090, with the credit change)
+     - GDS, swap ECO, routed ECO (variant fix); no verdict: the machine and the build folder were lost during the top's sign-off
+     - +47.25 (routed, flow's final report); +15.17 (swap ECO); +15.15 (routed ECO)
+     - 0
+     - +10.03 at FF (routed ECO)
+     - 131 (before the hops' own route); 2 (hops' own route)
+     - 0 (detailed routing, 7th iteration; routed ECO's 2nd pass); 40 pins over the slew limit on the first routing, 0 after the routed ECO
+     - 197,591
+     - make-signoff
+   * - rel-4 partition
+     - mdx_part (``make signoff`` from an empty folder at commit f37e090)
+     - GDS, swap ECO, views; SIGNOFF PASS mdx_part (28 passed, and 29 with the release bars); netlist equal to rel-1's
+     - +13.6
+     - 0
+     - +0.87 at FF
+     - 0
+     - 0
+     - 21,387
+     - make-signoff
+   * - rel-4
+     - mdx_top (same ``make signoff``)
+     - clock balance (5_0_balance3.odb); the global-route step had not ended when the session closed
+     -
+     -
+     -
+     -
+     -
+     - 197,591
+     - make-signoff
 
 Cell counts at the first synthesis
 ----------------------------------
@@ -408,3 +448,11 @@ Changes after freeze, each with its reason:
   (runs/mdx_top-route.rst). The flag now reaches the SATURATION register 8
   cycles after the partition's ``st_`` pin, 4 before; the specification's
   latency table gives it.
+- A ``CREDIT_LIMIT`` write keeps the beats whose credits have not returned
+  (rtl/mdx_sequencer.sv, commit ccf5381). Reason: a failing test. With
+  ``ENABLE`` cleared and ``IDLE`` at 1 while 512 beats were still in the
+  angle stage, a write of the same limit set ``CREDIT_COUNT`` to 512, and
+  the next frame's first sweep put 513 beats into a 512-beat buffer; the
+  bench run credit_reload fails so on the earlier sequencer. The count is
+  now the limit minus the beats outstanding and reads 0 while they exceed
+  a new, smaller limit (Girder-MDX interface, section Code table).

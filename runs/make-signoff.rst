@@ -1,5 +1,174 @@
-make signoff from an empty folder: runs rel-1 and rel-2
-=======================================================
+make signoff from an empty folder: runs rel-1 to rel-4
+======================================================
+
+Runs rel-3 and rel-4 build the sequencer's credit change (commit ccf5381)
+from an empty build folder. Neither has a top sign-off verdict.
+
+Run rel-4
+---------
+
+Run rel-4 (2026-12-27) is ``make signoff`` at commit f37e090 from an
+empty build folder, on the machine that replaced rel-3's (15 cores, 47 GB),
+with the thread counts that the makefiles pin. Beside it, once the
+partition's sign-off had passed, ``signoff run signoff/mdx_part.toml
+--release --out build/signoff_release/mdx_part -j 4`` ran from a script
+outside the repository. This machine ran the same steps 2 to 2.5 times
+slower than rel-1's and rel-3's, and its session closed while the top's
+flow was in its global-route step, begun at 05:48. The stages up to the
+third round of clock balance (5_0_balance3.odb) were saved.
+
+.. list-table:: Step times of run rel-4 (UTC, 2026-12-27), from build/logs/signoff_steps.log and the flow's logs
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Wall time
+   * - Partition flow: synthesis to GDS, swap ECO, views
+     - 00:57
+     - 3 h 20 min (placement 22 min, detailed routing 2 h 06 min)
+   * - Partition sign-off (``--record``), beside the top's flow
+     - 04:16
+     - 39 min
+   * - Partition release sign-off (``--release``, 4 cores), after it
+     - 04:56
+     - 66 min
+   * - Top: synthesis and floorplan
+     - 04:16
+     - 11 min
+   * - Top: placement
+     - 04:27
+     - 18 min
+   * - Top: clock tree
+     - 04:45
+     - 5 min
+   * - Top: three rounds of clock balance
+     - 04:50
+     - 58 min
+   * - Top: global-route step
+     - 05:48
+     - not ended when the session closed
+
+The partition's routed netlist is again byte for byte rel-1's (6_final.v of
+the eco variant, MD5 d703c283...), and its sign-off figures equal rel-1's,
+so runs/signoff.csv is unchanged::
+
+   SIGNOFF PASS mdx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mdx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+The bench's runs took 70 s in that sign-off, against about 39 s on rel-3's
+machine.
+
+Run rel-3
+---------
+
+Run rel-3 (2026-12-26) ran the partition's flow (``make signoff-part-flow``)
+at commit 7d24806, before the credit change, since the partition's netlist
+does not hold the sequencer, and the rest at commit f37e090 by the steps
+of ``make signoff`` in a script outside the repository. The machine was
+replaced while the top's sign-off ran, and the build folder went with it:
+the run has no top verdict, and its databases can't be read again. The
+figures below were read from its logs and reports before that.
+
+.. list-table:: Step times of run rel-3 (UTC, 2026-12-26 and 27), from build/logs/signoff_steps.log and the flow's logs
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Wall time
+   * - Partition flow: synthesis to GDS, swap ECO, views
+     - 19:40
+     - 1 h 23 min
+   * - Partition sign-off (``--record``), beside the top's flow
+     - 21:03
+     - 21 min
+   * - Partition release sign-off (``--release``, 4 cores), after it
+     - 21:24
+     - 31 min
+   * - Top: synthesis and floorplan
+     - 21:03
+     - 6 min
+   * - Top: placement
+     - 21:09
+     - 9 min
+   * - Top: clock tree
+     - 21:18
+     - 3 min
+   * - Top: three rounds of clock balance
+     - 21:21
+     - 32 min
+   * - Top: global-route step
+     - 21:53
+     - 46 min
+   * - Top: detailed routing (7 iterations, 4,873 violations to 0)
+     - 22:39
+     - 34 min
+   * - Top: fill, final report and GDS
+     - 23:13
+     - 6 min
+   * - Top: swap ECO, its report and GDS
+     - 23:19
+     - 5 min
+   * - Top: routed ECO (two passes), finish, report and GDS
+     - 23:24
+     - 54 min
+   * - Top sign-off (``--record``, 12 cores) and own checks beside it
+     - 00:19
+     - cut off at about 00:45; no verdict
+
+The top's flow took 3 h 16 min, against 2 h 46 min in rel-1: the
+partition's two sign-off runs and a CI run shared the machine with its
+first 50 minutes.
+
+The partition's netlist (6_final.v of the eco variant, MD5 d703c283...) was
+byte for byte that of runs part-8 and rel-1. Its sign-off ran the bench
+with the credit change and the new run credit_reload::
+
+   SIGNOFF PASS mdx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mdx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+Its figures were those of rel-1: setup +13.6 ps at SS, hold +0.87 ps at FF,
+52,826 synthesised cells, 21,387 um2, 59.35 mW at TT.
+
+At the top, the bus plan's placement gave 1,409 hop drivers (BUFx16f), 475
+of them more than 10 um from their stations. The global-route step's full
+routes were 411 gcell tracks over after the first route, 114 and 35 after
+the two repair passes and 131 after hold repair (104 gcells, all in the
+spine's west part, x 37 to 181 um and y 101 to 115 um, from
+congestion_post_repair.rpt). The hops' own route took all 1,409 hops onto
+M6 and M7 with 2 tracks over (0 in rel-1).
+
+.. list-table:: The top's figures in run rel-3 from the flow's final reports
+   :header-rows: 1
+
+   * - Variant
+     - Setup at SS
+     - Hold at FF
+     - Pins over the slew limit
+   * - base (first routing)
+     - +47.25 ps
+     - the final report counts one hold violation
+     - 40 (worst u_gather.u_east.data_out[40]/D, 376.8 ps)
+   * - eco (swap ECO: 78 cells to SLVT, nothing moved)
+     - +15.17 ps
+     - the final report counts one hold violation
+     - 40 (worst 372.6 ps)
+   * - fix (routed ECO, two passes, 0 violations)
+     - +15.15 ps
+     - +10.03 ps (+29.39 ps at SS)
+     - 0
+
+Before the cut, the own checks beside the top's sign-off had passed the
+layout report, the scan enable trace and timing and the partition's scan
+flush, and the sign-off run had passed gatesim (18 of 18) and macros (11 of
+11). The segment slack of the flag hops was not read.
+
+.. image:: mdx_top-rel3-routed.png
+
+The routed ECO variant of run rel-3, drawn from its GDS
+(scripts/gds_define_ghosts.py, scripts/routed_png.py) before the loss.
+
+Runs rel-1 and rel-2
+--------------------
 
 Run rel-1 is the first ``make signoff`` that ran through: a fresh clone of
 commit 078ef9f with an empty build folder, on this machine (15 cores,

@@ -1,10 +1,11 @@
 Girder-MDX known weaknesses
 ===========================
 
-The partition is signed off in run rel-1, and the top's latest results come
-from run rel-2, which ran rel-1's routed ECO stage again after a fix
-(runs/make-signoff.rst). Several of the top's results rest on its routed
-ECO. Each item below gives the
+The partition is signed off in runs rel-1 and rel-4, and the top's latest
+signed-off results come from run rel-2, which ran rel-1's routed ECO stage
+again after a fix and predates the sequencer's credit change at commit
+ccf5381 (runs/make-signoff.rst). Several of the top's results rest on its
+routed ECO. Each item below gives the
 figure and the run that showed it, what the flow does about it now, and
 what would remove it. The run records beside this file give the reports.
 
@@ -246,3 +247,26 @@ From runs rel-1 and rel-2
   check. In ``make signoff`` the partition's sign-off runs beside the top's
   flow and ended 2 h 25 min before the top's sign-off began in run rel-1,
   but nothing makes the top's sign-off wait for it.
+
+From runs rel-3 and rel-4
+-------------------------
+
+- The top with the credit change (commit ccf5381) has no sign-off verdict.
+  Run rel-3 was lost with its machine during the top's sign-off, and run
+  rel-4 was in the top's global-route step when its session closed. The eight saturation-flag hops into the credit
+  return (pN s3-credit), which are segments of the bus plan since that
+  commit, have therefore not been measured against the 94.3 ps budget on
+  any layout, and doc/bus_plan.rst's tables, which would give their slack,
+  are still run rel-2's.
+- ``make signoff`` does not fit in one session on the machine of run rel-4:
+  its partition flow took 3 h 20 min (1 h 23 min in rel-3, 1 h 24 min in
+  rel-1, with the same thread counts and the same netlist, MD5 d703c283...),
+  placement 22 min against 9 and detailed routing 2 h 06 min
+  against 50. The flow's stages keep their databases, so a run can go on
+  from its last stage, but only while the build folder lasts; rel-3's was
+  lost with its machine.
+- The bench's runs took 70 s in rel-4's partition sign-off (about 39 s on
+  the machine of rel-3), over the 40 s at which signoff notes that gatesim
+  and mutants grow slow.
+- In run rel-3 the hops' own route ended 2 tracks over (0 in rel-1), and
+  the full routes 131 gcell tracks over after hold repair (144 in rel-1).

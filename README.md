@@ -21,6 +21,11 @@ after rel-1's top failed sign-off on data slew (runs/make-signoff.rst). The
 own checks ran on rel-2's top over rel-1's partition. The limits are those
 of signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 
+Both runs predate the sequencer's credit change at commit ccf5381 (a
+`CREDIT_LIMIT` write keeps the beats whose credits have not returned). The
+partition's netlist does not hold the sequencer; the top with the change
+is not yet signed off (Status).
+
 | Target | Limit | Partition (rel-1) | Top (rel-2) |
 | --- | --- | --- | --- |
 | `clk` setup, func and shift, every corner | setup >= 0 at 943 ps (10 ns in shift), 28 ps uncertainty | +13.6 ps (SS) | +25.1 ps (SS) |
@@ -39,7 +44,7 @@ of signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 | Data slew | 0.32 ns at SS | 0.293 ns | 0.308 ns |
 | SLVT share | 28% | 12.3% (own check) | 2.1% (own check) |
 | Channels and spine | 10 um | n/a | channels 9.97 um, spine 9.99 um (own check) |
-| Bus segment setup slack | 94.3 ps at SS | n/a | 163.5 ps worst, scatter p7 west-s1 (own check) |
+| Bus segment setup slack | 94.3 ps at SS | n/a | 163.5 ps worst, scatter p7 west-s1, of the segments listed at rel-2 (own check); the eight saturation-flag hops into the credit return (pN s3-credit), segments since commit ccf5381, not yet measured |
 | Flat timing of the top over its partitions | setup and hold >= 0 | n/a | setup +13.6 ps (SS), hold +3.6 ps in func and shift (FF) (own check) |
 | `scan_en` to every SE pin, in shift with `scan_en` free | setup and hold >= 0 | hold +21.8 ps (FF) (own check) | hold +40.5 ps (FF) (own check) |
 | Global routing | no overflow after repair | 0 | 144 gcell tracks over after repair with every net routed, 0 in the hops' own route (rel-1) |
@@ -48,43 +53,58 @@ of signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 | Mutants caught | 85% of all, 70% of control logic | 100% and 100% | 27 of 30 and 17 of 20 |
 | Power, workload at TT | no limit | 59.4 mW | 488.7 mW |
 | DRC, LVS, routing | clean | clean | clean |
-| Full sign-off, both modes | SIGNOFF PASS | PASS (28 passed), and PASS with the release bars (29) | PASS with the release bars (30 passed) |
+| Full sign-off, both modes | SIGNOFF PASS | PASS (28 passed), and PASS with the release bars (29) | PASS with the release bars (30 passed), RTL before commit ccf5381 |
 
 The RAMs have typical-only timing views, so every path through them and
 both power figures are estimates.
 
 ## Status
 
-Both levels are signed off, with signoff/pending empty. The partition
-gives SIGNOFF PASS mdx_part in run rel-1 (28 passed), and with the release
-bars (29 passed). The top gives SIGNOFF PASS mdx_top with the release bars
-in run rel-2 (30 passed). Its sign-off with `--record` before that passed
-every check but levels, because rel-2's build folder, put together from
-rel-1's, lacked the partition's own sign-off (runs/make-signoff.rst).
+The top at this commit's RTL is not signed off. The sequencer's credit
+change (commit ccf5381, with the bench run credit_reload) changes the top's
+netlist, and no layout with it has a top verdict: run rel-3 was lost with
+its machine during the top's sign-off, and run rel-4, `make signoff` at
+commit f37e090 on a machine that ran the flows 2 to 2.5 times slower than
+rel-1's, had its top flow in the global-route step when this record was
+written (runs/make-signoff.rst). doc/bus_plan.rst's tables and the hand-off
+views are still run rel-2's. signoff/pending is empty.
 
-`make signoff` ran through from an empty folder for the first time in run
-rel-1, in 5 h 01 min, and failed twice: the top's sign-off on data slew
-(3 pins on two hops, up to 0.381 ns), and `make bus-plan-doc-check`, whose
-tables still came from run top-18. The routed ECO's cause was fixed at
-commit f025fb0, and run rel-2 ran that stage again on rel-1's databases.
-On rel-2 every own check passes: two Verilator bench builds had to be run
-again after a build race, and the bus plan's tables were regenerated
-(runs/make-signoff.rst). The hand-off views come from rel-1's partition and
-rel-2's top, and `make handoff-check` passes (45 checks). CI passed, 15 of
-15, in 1,085 s on 12 cores at commit f201a33. The RTL is frozen at commit 4a61994
-(one change since, runs/README.rst).
+The partition is signed off at this commit: SIGNOFF PASS mdx_part in run
+rel-4 (28 passed), on databases byte for byte rel-1's and with the bench
+that holds the credit change, and with the release bars (29 passed). The top gives SIGNOFF
+PASS mdx_top with the release bars in run rel-2 (30 passed), at the RTL
+before commit ccf5381. Its sign-off with `--record` before that passed
+every check but levels, because rel-2's build folder, put together from
+rel-1's, lacked the partition's own sign-off.
+
+`make signoff` ran through from an empty folder once, in run rel-1, in
+5 h 01 min, and failed twice: the top's sign-off on data slew (3 pins on
+two hops, up to 0.381 ns), and `make bus-plan-doc-check`, whose tables
+still came from run top-18. The routed ECO's cause was fixed at commit
+f025fb0, and run rel-2 ran that stage again on rel-1's databases. On rel-2
+every own check passes: two Verilator bench builds had to be run again
+after a build race, and the bus plan's tables were regenerated. The
+hand-off views come from rel-1's partition and rel-2's top, and `make
+handoff-check` passes (45 checks). CI passed, 15 of 15, in 1,107 s on 6
+cores at commit f37e090. The RTL is frozen at commit 4a61994 (two changes
+since, runs/README.rst).
 
 Open at this commit:
 
-- No single `make signoff` at the flow's current commit has run from an
-  empty folder; rel-2 reran only the routed ECO stage. Release 1.0 is not
-  tagged until one has.
-- The top's global routes are 144 gcell tracks over after repair, all in
-  the spine's west end, and its first routing has 43 pins over the slew
-  limit; the routed ECO clears them.
+- The top with the credit change: its layout, its sign-off, the own checks
+  with the eight saturation-flag hops (pN s3-credit) in the segment check,
+  and the bus plan's tables and hand-off views from it.
+- No single `make signoff` at the flow's current commit has run through
+  from an empty folder; on rel-4's machine it needs more than one session
+  (the partition's flow alone took 3 h 20 min). Release 1.0 is not tagged
+  until one has.
+- The top's global routes are over after repair (144 gcell tracks in
+  rel-1, 131 in rel-3), all in the spine's west part, and its first routing
+  has pins over the slew limit (43 in rel-1, 40 in rel-3); the routed ECO
+  clears them.
 - Thin margins at the top: port register skew 44.4 ps against 47.15 ps,
   hold 10.0 ps in shift at FF, and 3.6 ps at FF on a crossing into a
-  partition in the flat timing.
+  partition in the flat timing (rel-2).
 
 Every known weakness, with its figure and the run that gave it, is in
 runs/weaknesses.rst.
@@ -106,7 +126,7 @@ runs/weaknesses.rst.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: design, bench and coverage at both levels, mutants at the top, both flows to placement with their checks and early sign-off |
-| `make signoff` | Both levels from the sources to GDS, `signoff run ... --record` on each, and `make own-checks`; 5 h 01 min in run rel-1, with each step's times in build/logs/signoff_steps.log |
+| `make signoff` | Both levels from the sources to GDS, `signoff run ... --record` on each, and `make own-checks`; 5 h 01 min in run rel-1, with each step's times in build/logs/signoff_steps.log (the partition's flow alone 3 h 20 min in rel-4, on a slower machine) |
 | `make own-checks` | Layout report, scan enable trace and timing, scan flush, transport latency on the final netlists, flat timing, bus plan and its document's check, four-state reset check |
 | `make handoff`, `make handoff-check` | The hand-off views in build/handoff, and their check |
 | `make bus-plan-doc`, `make bus-plan-doc-check` | Regenerate doc/bus_plan.rst's tables from the routed top, or fail on a difference |
