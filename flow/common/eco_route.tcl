@@ -20,7 +20,9 @@
 # - hold: a delay buffer before every endpoint whose hold slack is under
 #   ECO_HOLD_MARGIN_PS at either corner (ECO_HOLD_PORT_MARGIN_PS on a path
 #   from an input port that matches ECO_HOLD_PORTS, ECO_HOLD_CLOCK_EXTRA_PS
-#   more behind a new clock buffer), beside its flip-flop, in rounds;
+#   more behind a new clock buffer), beside its flip-flop, in rounds, and
+#   one before every scan input behind a new clock buffer or left on a
+#   driver's net beside a new repeater for its far loads;
 #   an endpoint whose setup slack is under ECO_HOLD_SETUP_GUARD_PS is left
 #   and reported;
 # - data slew: a repeater on every net whose loads see more than
@@ -336,6 +338,8 @@ set near [expr { 15 * $dbu }]
 set slew_added 0
 set slew_left {}
 set slew_no_row {}
+# Driver nets that keep their near loads after a repeater takes the far ones
+set slew_split_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "SIGNAL" } {
     continue
@@ -373,6 +377,7 @@ foreach net [$block getNets] {
   if { [llength $far_loads] > 0 && [llength $near_loads] > 0 } {
     # A driver with near loads: take the far loads off it
     eco_insert $repeater $far_loads $from eco_slew "$why, far loads off [[$driver getInst] getName]"
+    lappend slew_split_nets [$net getName]
     incr slew_added
     continue
   }
@@ -514,6 +519,24 @@ foreach name $clock_new_nets {
     }
     eco_insert $hold_cell [list $scan_in] [eco_center [$iterm getInst]] eco_hold \
       "scan input behind the new clock buffer on $name"
+    incr hold_added
+  }
+}
+# The scan inputs left on a driver's net when a repeater takes its far
+# loads: this step times that net with the extracted parasitics of the whole
+# wire it had before the split, so the near loads' data arrives earlier on
+# the new routes than timed here (run rel-4: u_broadcast.u_bc_q3_s3's
+# data_out[34] lost its far loads to a repeater, and the scan input of
+# ctrl_out[2] beside it, timed above every margin here, ended at -2.67 ps of
+# hold at FF on the extracted routes). A scan input is timed for setup only
+# in shift, at 10 ns, so each gets one hold buffer.
+foreach name $slew_split_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] != "SI" } {
+      continue
+    }
+    eco_insert $hold_cell [list $iterm] [eco_center [$iterm getInst]] eco_hold \
+      "scan input left on $name beside the repeater for its far loads"
     incr hold_added
   }
 }
