@@ -391,13 +391,13 @@ this file give the tool's lines, the diagnosis and the fix.
      - 21,387
      - make-signoff
    * - rel-4
-     - mdx_top (same ``make signoff``)
-     - clock balance (5_0_balance3.odb); the global-route step had not ended when the session closed
-     -
-     -
-     -
-     -
-     -
+     - mdx_top (same ``make signoff``, its top flow ended in a second session)
+     - GDS, swap ECO, routed ECO (variant fix); no sign-off: hold -2.67 ps at FF on one scan input after the routed ECO
+     - +13.25 (routed, flow's final report); +30.55 (swap ECO); +30.46 (routed ECO)
+     - 0
+     - -2.67 at FF, +5.16 at SS (routed ECO)
+     - 123 (before the hops' own route); 2 (hops' own route)
+     - 0 (detailed routing; routed ECO's 2nd pass); 49 pins over the slew limit on the first routing, 0 after the routed ECO
      - 197,591
      - make-signoff
 

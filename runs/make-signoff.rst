@@ -2,7 +2,9 @@ make signoff from an empty folder: runs rel-1 to rel-4
 ======================================================
 
 Runs rel-3 and rel-4 build the sequencer's credit change (commit ccf5381)
-from an empty build folder. Neither has a top sign-off verdict.
+from an empty build folder. Neither has a top sign-off verdict: rel-3 was
+lost during the top's sign-off, and rel-4's top ended its flow with a hold
+miss at FF, which the routed ECO's change at commit 571872f addresses.
 
 Run rel-4
 ---------
@@ -13,9 +15,14 @@ with the thread counts that the makefiles pin. Beside it, once the
 partition's sign-off had passed, ``signoff run signoff/mdx_part.toml
 --release --out build/signoff_release/mdx_part -j 4`` ran from a script
 outside the repository. This machine ran the same steps 2 to 2.5 times
-slower than rel-1's and rel-3's, and its session closed while the top's
-flow was in its global-route step, begun at 05:48. The stages up to the
-third round of clock balance (5_0_balance3.odb) were saved.
+slower than rel-1's and rel-3's, and its first session closed while the
+top's flow was in its global-route step, begun at 05:48. The stages up to
+the third round of clock balance (5_0_balance3.odb) were saved, and the
+next session went on from there in the same build folder, with the clone
+fast-forwarded to commit 921b22a (documents only): the global-route step's
+last flow call alone (``make mdx_top-grt`` would have deleted and rerun the
+balance databases), then ``make mdx_top-finish mdx_top-eco mdx_top-fix``,
+from a script outside the repository.
 
 .. list-table:: Step times of run rel-4 (UTC, 2026-12-27), from build/logs/signoff_steps.log and the flow's logs
    :header-rows: 1
@@ -44,9 +51,32 @@ third round of clock balance (5_0_balance3.odb) were saved.
    * - Top: three rounds of clock balance
      - 04:50
      - 58 min
-   * - Top: global-route step
+   * - Top: global-route step, first try
      - 05:48
      - not ended when the session closed
+   * - Top: global-route step, from 5_0_balance3.odb
+     - 06:47
+     - 73 min
+   * - Top: detailed routing (4,634 violations after the first iteration, 0 at the end)
+     - 08:00
+     - 1 h 20 min
+   * - Top: fill, final report and GDS
+     - 09:20
+     - 10 min
+   * - Top: swap ECO (74 cells to SLVT), its report and GDS
+     - 09:30
+     - 8 min
+   * - Top: routed ECO pass 1 (75 hold buffers, 3 repeaters, 7 cells to
+       SLVT on the credit segment s4-sequencer, 186 nets routed; 4
+       violations left)
+     - 09:38
+     - 72 min
+   * - Top: routed ECO pass 2 (4 nets left unfrozen; 0 violations)
+     - 10:50
+     - 58 min
+   * - Top: restore, finish, final report and GDS
+     - 11:48
+     - 9 min
 
 The partition's routed netlist is again byte for byte rel-1's (6_final.v of
 the eco variant, MD5 d703c283...), and its sign-off figures equal rel-1's,
@@ -57,6 +87,88 @@ so runs/signoff.csv is unchanged::
 
 The bench's runs took 70 s in that sign-off, against about 39 s on rel-3's
 machine.
+
+At the top, the global-route step's full routes were 345 gcell tracks over
+after the first route, 39 and 129 after the two repair passes and 123
+after hold repair (91 gcells, all in the spine's west part, x 37 to 74 um
+and y 104 to 120 um, from congestion_post_repair.rpt). The hops' own route
+took all 1,409 hops onto M6 and M7 with 2 tracks over, as in rel-3.
+
+.. list-table:: The top's figures in run rel-4 from the flow's final reports and the routed ECO's own timing
+   :header-rows: 1
+
+   * - Variant
+     - Setup at SS
+     - Hold
+     - Pins over the slew limit
+   * - base (first routing)
+     - +13.25 ps
+     - not read
+     - 49
+   * - eco (swap ECO: 74 cells to SLVT, nothing moved)
+     - +30.55 ps
+     - +9.03 ps at SS, +1.10 ps at FF
+     - 31
+   * - fix (routed ECO, two passes, 0 violations)
+     - +30.46 ps
+     - +5.16 ps at SS, **-2.67 ps at FF**
+     - 0
+
+The fix variant misses hold at FF on one path, a scan shift inside the
+broadcast station u_bc_q3_s3 (report_checks on 6_final.odb with
+6_final.spef, in the flow's environment)::
+
+   Startpoint: u_broadcast.u_bc_q3_s3.data_out[34]$_DFF_P_
+   Endpoint: u_broadcast.u_bc_q3_s3.ctrl_out[2]$_DFF_P_ (SI)
+   291.87  clock network delay (propagated), launch
+    29.85  321.72 v data_out[34]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+   329.08  clock network delay (propagated), capture; 8.00 uncertainty; -17.63 pessimism removed
+   -2.67   slack (VIOLATED)
+
+The next endpoints have +8.42 ps and more. The routed ECO had taken
+data_out[34]'s far load (89 um away, 318.2 ps of slew at SS) onto a new
+repeater and timed the scan input that stayed on the net with the
+parasitics of the whole wire before the split. A probe on the swap ECO's
+database (insert_buffer for the far load, then report_checks at FF) gave
+58.0 ps from clock to QN before the split and 57.6 ps after it, with hold
+at +32.4 ps, above every margin; on the new routes it is 29.85 ps. Commit
+571872f gives each scan input left on such a net a hold buffer, as the
+step already did behind a new clock buffer. The routed ECO stage has not
+yet run with it, so the top's sign-off was not started on this variant.
+
+The bus plan (scripts/bus_plan.sh on the fix variant's 6_final.odb, with
+the func SS session of ``make flat-timing``) passed on this layout, with
+the eight saturation-flag hops among its segments for the first time::
+
+   p7 s3-credit          2   609.102600     6         2 M2,M3,M4,M5,M6,M7  u_gather.u_out_p7_s3.ctrl_out[2]$_DFF_P_/QN -> u_gather.u_credit_s1.ctrl_out[16]$_DFF_P_/D
+   s4-sequencer         27   170.094711   145        69 M2,M3,M4,M5,M6,M7  u_gather.u_credit_s4.ctrl_out[0]$_DFF_P_/QN -> u_sequencer.credit_balance[9]$_SDFF_PN1_/D
+   bus_plan: PASS, every segment at least 94.3 ps
+
+The flag hops had 609.1 ps (p7) to 783.3 ps (p4) of setup slack at SS, and
+the worst segment of all 96 was scatter p6 west-s1 with 167.8 ps. These are
+figures of a layout without a sign-off verdict; the routed ECO that runs
+again with commit 571872f makes the layout that the figures must come from.
+
+.. image:: mdx_top-rel4-routed.png
+
+The routed ECO variant of run rel-4, drawn from its GDS
+(scripts/gds_define_ghosts.py, scripts/routed_png.py with width 1000).
+
+The top's RTL-level checks ran on their own while the flow ran
+(``signoff run signoff/mdx_top.toml --only coverage,mutants,bench,design,size
+-j 6 --out build/signoff_early/mdx_top``, at commit f37e090)::
+
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  bench        13 of 13 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 134 s
+   PASS  mutants      2 of 2 items passed, 903 s
+   SIGNOFF PARTIAL mdx_top (not signed off): 5 passed
+
+with 13,116 synthesised cells, 99.93% of lines and 99.87% of branches
+covered, and 27 of 30 mutants caught (17 of 20 in control logic): the six
+survivors are those that runs/bench-and-mutants.rst lists. The bench's runs
+took 81 s.
 
 Run rel-3
 ---------

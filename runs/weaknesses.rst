@@ -253,11 +253,25 @@ From runs rel-3 and rel-4
 
 - The top with the credit change (commit ccf5381) has no sign-off verdict.
   Run rel-3 was lost with its machine during the top's sign-off, and run
-  rel-4 was in the top's global-route step when its session closed. The eight saturation-flag hops into the credit
-  return (pN s3-credit), which are segments of the bus plan since that
-  commit, have therefore not been measured against the 94.3 ps budget on
-  any layout, and doc/bus_plan.rst's tables, which would give their slack,
-  are still run rel-2's.
+  rel-4's top ended its flow with -2.67 ps of hold at FF on the scan input
+  of u_broadcast.u_bc_q3_s3's ctrl_out[2]. The eight saturation-flag hops
+  into the credit return (pN s3-credit), segments of the bus plan since
+  that commit, were measured only on that layout (609.1 ps of setup slack
+  at SS at worst, p7), and doc/bus_plan.rst's tables, which give their
+  slack, are still run rel-2's.
+- The routed ECO times the edited database on the source's extracted
+  parasitics. A net that a new repeater splits keeps the parasitics of its
+  whole wire there, so the loads left on the driver's side are timed later
+  than they arrive on the new routes (run rel-4: 57.6 ps from clock to QN
+  timed, 29.85 ps routed). Since commit 571872f a scan input left there
+  gets a hold buffer; a functional input left there is still timed on the
+  old wire. In rel-4 no other endpoint missed hold at FF (the next had
+  +8.42 ps).
+- The routed ECO's segment repair found the credit return's s4-sequencer
+  segment at 85.84 ps of setup slack in run rel-4 (u_sequencer's
+  credit_balance[10], the 11-bit balance of commit ccf5381) and swapped 7
+  cells on it to SLVT; after routing it had 170.1 ps (bus plan on rel-4's
+  fix variant).
 - ``make signoff`` does not fit in one session on the machine of run rel-4:
   its partition flow took 3 h 20 min (1 h 23 min in rel-3, 1 h 24 min in
   rel-1, with the same thread counts and the same netlist, MD5 d703c283...),

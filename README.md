@@ -44,7 +44,7 @@ is not yet signed off (Status).
 | Data slew | 0.32 ns at SS | 0.293 ns | 0.308 ns |
 | SLVT share | 28% | 12.3% (own check) | 2.1% (own check) |
 | Channels and spine | 10 um | n/a | channels 9.97 um, spine 9.99 um (own check) |
-| Bus segment setup slack | 94.3 ps at SS | n/a | 163.5 ps worst, scatter p7 west-s1, of the segments listed at rel-2 (own check); the eight saturation-flag hops into the credit return (pN s3-credit), segments since commit ccf5381, not yet measured |
+| Bus segment setup slack | 94.3 ps at SS | n/a | 163.5 ps worst, scatter p7 west-s1, of the segments listed at rel-2 (own check); the eight saturation-flag hops into the credit return (pN s3-credit), segments since commit ccf5381, measured only on run rel-4's top, which has no sign-off verdict: 609.1 ps at worst (p7) |
 | Flat timing of the top over its partitions | setup and hold >= 0 | n/a | setup +13.6 ps (SS), hold +3.6 ps in func and shift (FF) (own check) |
 | `scan_en` to every SE pin, in shift with `scan_en` free | setup and hold >= 0 | hold +21.8 ps (FF) (own check) | hold +40.5 ps (FF) (own check) |
 | Global routing | no overflow after repair | 0 | 144 gcell tracks over after repair with every net routed, 0 in the hops' own route (rel-1) |
@@ -63,10 +63,15 @@ both power figures are estimates.
 The top at this commit's RTL is not signed off. The sequencer's credit
 change (commit ccf5381, with the bench run credit_reload) changes the top's
 netlist, and no layout with it has a top verdict: run rel-3 was lost with
-its machine during the top's sign-off, and run rel-4, `make signoff` at
-commit f37e090 on a machine that ran the flows 2 to 2.5 times slower than
-rel-1's, had its top flow in the global-route step when this record was
-written (runs/make-signoff.rst). doc/bus_plan.rst's tables and the hand-off
+its machine during the top's sign-off. Run rel-4, `make signoff` at commit
+f37e090 on a machine that ran the flows 2 to 2.5 times slower than
+rel-1's, finished the top's flow in a second session (setup +30.46 ps at
+SS, no pin over the slew limit), but its routed ECO left -2.67 ps of hold
+at FF on one scan input (u_broadcast.u_bc_q3_s3's ctrl_out[2]), which the
+ECO had timed on the wire of its net before a repeater split it. The
+routed ECO gives such scan inputs a hold buffer since commit 571872f, and
+has not yet run with it; the top's sign-off was not started on rel-4's
+layout (runs/make-signoff.rst). doc/bus_plan.rst's tables and the hand-off
 views are still run rel-2's. signoff/pending is empty.
 
 The partition is signed off at this commit: SIGNOFF PASS mdx_part in run
@@ -91,17 +96,18 @@ since, runs/README.rst).
 
 Open at this commit:
 
-- The top with the credit change: its layout, its sign-off, the own checks
-  with the eight saturation-flag hops (pN s3-credit) in the segment check,
-  and the bus plan's tables and hand-off views from it.
+- The top with the credit change: its routed ECO with commit 571872f's
+  hold buffers, its sign-off, the own checks with the eight
+  saturation-flag hops (pN s3-credit) in the segment check, and the bus
+  plan's tables and hand-off views from it.
 - No single `make signoff` at the flow's current commit has run through
   from an empty folder; on rel-4's machine it needs more than one session
   (the partition's flow alone took 3 h 20 min). Release 1.0 is not tagged
   until one has.
 - The top's global routes are over after repair (144 gcell tracks in
-  rel-1, 131 in rel-3), all in the spine's west part, and its first routing
-  has pins over the slew limit (43 in rel-1, 40 in rel-3); the routed ECO
-  clears them.
+  rel-1, 131 in rel-3, 123 in rel-4), all in the spine's west part, and
+  its first routing has pins over the slew limit (43 in rel-1, 40 in
+  rel-3, 49 in rel-4); the routed ECO clears them.
 - Thin margins at the top: port register skew 44.4 ps against 47.15 ps,
   hold 10.0 ps in shift at FF, and 3.6 ps at FF on a crossing into a
   partition in the flat timing (rel-2).
