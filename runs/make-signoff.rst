@@ -154,6 +154,32 @@ again with commit 571872f makes the layout that the figures must come from.
 The routed ECO variant of run rel-4, drawn from its GDS
 (scripts/gds_define_ghosts.py, scripts/routed_png.py with width 1000).
 
+The own checks ran on this layout one by one, from a script outside the
+repository, in place of ``make own-checks`` (bus-plan-doc in place of
+bus-plan-doc-check, the tables rewritten in the run's clone only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - layout report
+     - PASS: SLVT 2.6% at the top, channels 9.972 um, spine 9.990 um
+   * - scan enable trace and timing
+     - PASS
+   * - scan flush, partition and top
+     - PASS (200 s and 393 s)
+   * - transport and tile latency
+     - PASS: 5 and 4 stages at all eight partitions, 3,247 cycles
+   * - flat timing over the partitions
+     - **FAIL**: hold -2.67 ps in shift at FF, the path above; setup
+       +10.67 ps in func at SS, hold +9.76 ps in func at FF, +5.16 ps in
+       shift at SS
+   * - bus plan
+     - PASS, every segment at least 94.3 ps
+   * - four-state reset check (xprop)
+     - still running when the session closed
+
 The top's RTL-level checks ran on their own while the flow ran
 (``signoff run signoff/mdx_top.toml --only coverage,mutants,bench,design,size
 -j 6 --out build/signoff_early/mdx_top``, at commit f37e090)::
