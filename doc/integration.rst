@@ -90,7 +90,7 @@ The pin positions below are the centres of the pin shapes, measured from the
 block's south-west corner: along the edge from the south for the west and
 east edges, and from the west for the north edge. Bit 0 of each bus is at
 the first position and the highest bit at the last. mdx_top_pins.tsv of the
-hand-off views gives every pin. The table gives the pins of run rel-2
+hand-off views gives every pin. The table gives the pins of run rel-4
 (mdx_top_pins.tsv of its hand-off views). The flow places ``out_data`` as
 eight 32-bit words, one for each partition, beside the east edge register's
 bits at the heights of the output chains' lanes. Each word keeps bit 0 at
@@ -266,10 +266,10 @@ includes them is an estimate.
      - 0.71% (4.95 mV), share 1%
      - rel-1 (as part-8)
    * - ``mdx_top``
-     - 488.7 mW, of which 474.8 mW in the eight partitions
+     - 488.8 mW, of which 474.8 mW in the eight partitions
      - the M9 bumps
      - 1.68% (11.8 mV), share 2%
-     - rel-2, variant fix (release sign-off)
+     - rel-4, variant fix (sign-off with ``--record``)
 
 The supply is 0.7 V. The top's IR-drop analysis draws each partition's
 59.4 mW at that partition's M5 supply pins. The drops of the two levels add,
@@ -281,11 +281,11 @@ Hand-off views
 ``make handoff`` writes the views into build/handoff, one folder for each
 level, and build/handoff/manifest.tsv records the size and SHA-256 of every
 view and of each database it was made from. The views listed here were
-last made from run rel-1's partition, whose database is run part-8's, and
-run rel-2's top (``make handoff`` at commit f025fb0, 2026-12-26, 14 minutes;
-``make handoff-check`` PASS, 45 checks). The comparisons below that name
-runs part-8 and top-15 fix were made on those runs' views and were not
-repeated on rel-2's.
+last made from run rel-4's partition, whose routed netlist is byte for
+byte run rel-1's, and run rel-4's top, variant fix (``make handoff`` at
+commit d1ce326, 2026-12-27, 28 minutes; ``make handoff-check`` PASS, 45
+checks). The comparisons below that name runs part-8 and top-15 fix were
+made on those runs' views and were not repeated on rel-4's.
 
 .. list-table:: Partition views, build/handoff/mdx_part
    :header-rows: 1
@@ -406,7 +406,7 @@ Rebuilding the views
 The views are not kept in the repository. You rebuild them from the final
 databases with::
 
-   make handoff HANDOFF_PART_RUN=rel-1 HANDOFF_TOP_RUN=rel-2
+   make handoff HANDOFF_PART_RUN=rel-4 HANDOFF_TOP_RUN=rel-4-fix
    make handoff-check
 
 ``MDX_PART_FINAL`` and ``MDX_TOP_FINAL`` default to the final ECO variants

@@ -400,6 +400,16 @@ this file give the tool's lines, the diagnosis and the fix.
      - 0 (detailed routing; routed ECO's 2nd pass); 49 pins over the slew limit on the first routing, 0 after the routed ECO
      - 197,591
      - make-signoff
+   * - rel-4, routed ECO again
+     - mdx_top (routed ECO stage again at commit d1ce326, from rel-4's swap ECO, third session)
+     - GDS; SIGNOFF PASS mdx_top (29 passed); every own check passes, the flag hops in the segment check
+     - +30.46 (routed ECO); +30.8 (sign-off)
+     - 0
+     - +9.76 at FF, +24.64 at SS (routed ECO and sign-off)
+     - as rel-4
+     - 0 (routed ECO's 2nd pass, sign-off DRC); 0 pins over the slew limit
+     - 197,591
+     - make-signoff
 
 Cell counts at the first synthesis
 ----------------------------------

@@ -2,9 +2,10 @@ make signoff from an empty folder: runs rel-1 to rel-4
 ======================================================
 
 Runs rel-3 and rel-4 build the sequencer's credit change (commit ccf5381)
-from an empty build folder. Neither has a top sign-off verdict: rel-3 was
-lost during the top's sign-off, and rel-4's top ended its flow with a hold
-miss at FF, which the routed ECO's change at commit 571872f addresses.
+from an empty build folder. Rel-3 was lost during the top's sign-off.
+Rel-4's top ended its flow with a hold miss at FF; its routed ECO stage ran
+again in a third session with the change of commit 571872f, and the top's
+sign-off on that layout is given under Run rel-4, routed ECO again.
 
 Run rel-4
 ---------
@@ -109,12 +110,12 @@ took all 1,409 hops onto M6 and M7 with 2 tracks over, as in rel-3.
      - +30.55 ps
      - +9.03 ps at SS, +1.10 ps at FF
      - 31
-   * - fix (routed ECO, two passes, 0 violations)
+   * - fix, first routed ECO (two passes, 0 violations)
      - +30.46 ps
      - +5.16 ps at SS, **-2.67 ps at FF**
      - 0
 
-The fix variant misses hold at FF on one path, a scan shift inside the
+The first routed ECO's fix variant misses hold at FF on one path, a scan shift inside the
 broadcast station u_bc_q3_s3 (report_checks on 6_final.odb with
 6_final.spef, in the flow's environment)::
 
@@ -133,12 +134,14 @@ database (insert_buffer for the far load, then report_checks at FF) gave
 58.0 ps from clock to QN before the split and 57.6 ps after it, with hold
 at +32.4 ps, above every margin; on the new routes it is 29.85 ps. Commit
 571872f gives each scan input left on such a net a hold buffer, as the
-step already did behind a new clock buffer. The routed ECO stage has not
-yet run with it, so the top's sign-off was not started on this variant.
+step already did behind a new clock buffer. The top's sign-off was not
+started on this variant; the routed ECO stage ran again with the change
+(Run rel-4, routed ECO again).
 
-The bus plan (scripts/bus_plan.sh on the fix variant's 6_final.odb, with
-the func SS session of ``make flat-timing``) passed on this layout, with
-the eight saturation-flag hops among its segments for the first time::
+The bus plan (scripts/bus_plan.sh on the first routed ECO's 6_final.odb,
+with the func SS session of ``make flat-timing``) passed on that layout,
+with the eight saturation-flag hops among its segments for the first
+time::
 
    p7 s3-credit          2   609.102600     6         2 M2,M3,M4,M5,M6,M7  u_gather.u_out_p7_s3.ctrl_out[2]$_DFF_P_/QN -> u_gather.u_credit_s1.ctrl_out[16]$_DFF_P_/D
    s4-sequencer         27   170.094711   145        69 M2,M3,M4,M5,M6,M7  u_gather.u_credit_s4.ctrl_out[0]$_DFF_P_/QN -> u_sequencer.credit_balance[9]$_SDFF_PN1_/D
@@ -146,15 +149,10 @@ the eight saturation-flag hops among its segments for the first time::
 
 The flag hops had 609.1 ps (p7) to 783.3 ps (p4) of setup slack at SS, and
 the worst segment of all 96 was scatter p6 west-s1 with 167.8 ps. These are
-figures of a layout without a sign-off verdict; the routed ECO that runs
-again with commit 571872f makes the layout that the figures must come from.
+figures of a layout without a sign-off verdict; the routed ECO run again
+gave the same figures (below).
 
-.. image:: mdx_top-rel4-routed.png
-
-The routed ECO variant of run rel-4, drawn from its GDS
-(scripts/gds_define_ghosts.py, scripts/routed_png.py with width 1000).
-
-The own checks ran on this layout one by one, from a script outside the
+The own checks ran on the first routed ECO's layout one by one, from a script outside the
 repository, in place of ``make own-checks`` (bus-plan-doc in place of
 bus-plan-doc-check, the tables rewritten in the run's clone only):
 
@@ -195,6 +193,153 @@ with 13,116 synthesised cells, 99.93% of lines and 99.87% of branches
 covered, and 27 of 30 mutants caught (17 of 20 in control logic): the six
 survivors are those that runs/bench-and-mutants.rst lists. The bench's runs
 took 81 s.
+
+Run rel-4, routed ECO again
+---------------------------
+
+In a third session (2026-12-27) the same build folder served a new clone at
+commit d1ce326, which holds commit 571872f's change of the routed ECO. The
+first routed ECO's folders were kept as fix_prev1, and ``make mdx_top-fix``
+ran again from the swap ECO's variant, from a script outside the
+repository. Once its own timing met hold, ``make signoff-top-run`` started,
+and beside it the own checks in three scripts outside the repository (flat
+timing, bus plan and bus-plan-doc in one; layout report, scan enable, scan
+flush, transport latency and xprop in another). The sessions of the scan
+enable timing check ran out of memory beside the sign-off (one sta killed,
+status 137, so the check failed) and the check was run again alone, where
+it passed. ``make handoff`` and ``make handoff-check`` ran after the
+sign-off's other checks, beside its DRC.
+
+.. list-table:: Step times of run rel-4's third session (UTC, 2026-12-27), from the flow's and the scripts' logs
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Wall time
+   * - Routed ECO pass 1 (78 hold buffers, 3 of them for the scan inputs
+       left beside the new repeaters; 3 repeaters, 7 cells to SLVT on
+       s4-sequencer, 189 nets routed; 4 violations left)
+     - 13:47
+     - 78 min
+   * - Routed ECO pass 2 (4 nets left unfrozen; 0 violations)
+     - 15:05
+     - 50 min
+   * - Restore, finish, final report and GDS
+     - 15:55
+     - 8 min
+   * - Top sign-off (``--record``, 8 jobs; DRC 5,139 s)
+     - 16:03
+     - 1 h 26 min
+   * - Own checks, in three scripts (flat timing 12 min, xprop 11 min)
+     - 16:03
+     - 43 min, and the scan enable timing again, 16:40 to 16:47
+   * - Hand-off views and their check
+     - 17:06
+     - 28 min
+
+The three scan inputs that the change gave a hold buffer were those beside
+the repeaters of the nets _01980_ (u_broadcast.u_bc_q3_s3's data_out[34],
+the path that had missed), _02527_ and _02752_. The routed ECO's own timing
+on the extracted routes (eco_finish, 5_fix_finish.log):
+
+.. list-table:: The fix variant's figures, first routed ECO and this one
+   :header-rows: 1
+
+   * - Variant
+     - Setup at SS
+     - Hold
+     - Pins over the slew limit
+   * - fix, first routed ECO
+     - +30.46 ps
+     - +5.16 ps at SS, -2.67 ps at FF
+     - 0
+   * - fix, routed ECO at commit d1ce326
+     - +30.46 ps
+     - +24.64 ps at SS, +9.76 ps at FF
+     - 0, worst slew slack +14.4 ps
+
+The top's sign-off on that layout (``make signoff-top-run``,
+build/logs/signoff_top_run.log, notes left out)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  parasitics   3 of 3 items passed, 128 s
+   PASS  electrical   13 of 13 items passed, 129 s
+   PASS  slack        36 of 36 items passed, 130 s
+   PASS  corners      11 of 11 items passed, 131 s
+   PASS  crossings    6 of 6 items passed, 151 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  bench        13 of 13 items passed, 265 s
+   PASS  macros       11 of 11 items passed, 424 s
+   PASS  constrained  19 of 19 items passed, 614 s
+   PASS  clocks       16 of 16 items passed, 614 s
+   PASS  exceptions   3 of 3 items passed, 651 s
+   PASS  power        4 of 4 items passed, 692 s
+   PASS  sdc          23 of 23 items passed, 694 s
+   PASS  routing      6 of 6 items passed, 715 s
+   PASS  gatesim      18 of 18 items passed, 727 s
+   PASS  coverage     3 of 3 items passed, 762 s
+   PASS  ir           2 of 2 items passed, 1041 s
+   PASS  lvs          7 of 7 items passed, 1300 s
+   PASS  mutants      2 of 2 items passed, 1588 s
+   PASS  rtl          6 of 6 items passed, 1715 s
+   PASS  drc          3 of 3 items passed, 5139 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mdx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds its 16 figures (setup +30.8 ps at SS, hold +9.76 ps
+at FF, 13,116 synthesised cells, 488.8 mW). Its other figures: port register
+skew 28.6 ps at SS, clock slew 37.5 ps at TT, data slew 0.306 ns at SS
+(u_broadcast.u_bc_q3_s1's data_out[20]), static IR drop 1.68% (11.8 mV),
+lines 99.93% and branches 99.87% covered, 27 of 30 mutants caught (17 of
+20 in control logic). The bench's runs took 70 s.
+
+.. list-table:: The own checks on this layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - layout report
+     - PASS: SLVT 2.6% at the top, 12.3% in the partition; channels
+       9.972 um, spine 9.990 um
+   * - scan enable trace
+     - PASS: 6,717 SE pins in the partition, 4,093 at the top
+   * - scan enable timing
+     - FAIL beside the sign-off (top fast session killed, out of memory);
+       PASS alone: hold +21.82 ps at FF in the partition, +61.56 ps at FF
+       at the top
+   * - scan flush, partition and top
+     - PASS (206 s and 329 s)
+   * - transport and tile latency
+     - PASS: 5 and 4 stages at all eight partitions, 3,247 cycles
+   * - flat timing over the partitions
+     - PASS: func setup +10.67 ps at SS, hold +9.76 ps at FF in func and
+       shift, +24.64 ps in shift at SS
+   * - bus plan
+     - PASS, every segment at least 94.3 ps: worst scatter p6 west-s1
+       167.8 ps; s4-sequencer 170.1 ps; flag hops 609.1 ps (p7) to
+       783.3 ps (p4)
+   * - bus-plan-doc, then bus-plan-doc-check
+     - tables rewritten, then PASS (doc/bus_plan.rst matches the fix variant's 6_final.odb)
+   * - four-state reset check (xprop)
+     - PASS at both levels
+
+.. image:: mdx_top-rel4-routed.png
+
+The fix variant of this routed ECO, drawn from its GDS
+(scripts/gds_define_ghosts.py, scripts/routed_png.py with width 1000); the
+picture is byte for byte that of the first routed ECO's variant, whose
+edits differ by three hold buffers.
 
 Run rel-3
 ---------

@@ -17,16 +17,16 @@ mdx_part,wire_length_um,302610
 mdx_top,bench_column_cycles,4609
 mdx_top,bench_traffic_end_ns,135041
 mdx_top,bench_traffic_start_ns,64371
-mdx_top,cell_area_um2,3156.29
+mdx_top,cell_area_um2,3194.61
 mdx_top,core_area_um2,195646
 mdx_top,die_area_um2,197591
-mdx_top,excepted_endpoints,4434
+mdx_top,excepted_endpoints,4435
 mdx_top,exceptions,13
-mdx_top,hold_slack_ns,0.010003
+mdx_top,hold_slack_ns,0.009764
 mdx_top,max_delays_ns,0.943
 mdx_top,period_ns,0.943
-mdx_top,power_mw,488.698
-mdx_top,setup_slack_ns,0.02511
-mdx_top,synth_cells,12846
-mdx_top,timed_endpoints,14962
-mdx_top,wire_length_um,534004
+mdx_top,power_mw,488.813
+mdx_top,setup_slack_ns,0.030799
+mdx_top,synth_cells,13116
+mdx_top,timed_endpoints,14965
+mdx_top,wire_length_um,535846

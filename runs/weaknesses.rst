@@ -1,11 +1,10 @@
 Girder-MDX known weaknesses
 ===========================
 
-The partition is signed off in runs rel-1 and rel-4, and the top's latest
-signed-off results come from run rel-2, which ran rel-1's routed ECO stage
-again after a fix and predates the sequencer's credit change at commit
-ccf5381 (runs/make-signoff.rst). Several of the top's results rest on its
-routed ECO. Each item below gives the
+The partition is signed off in runs rel-1 and rel-4, and the top with the
+sequencer's credit change (commit ccf5381) in run rel-4, whose routed ECO
+stage ran again at commit d1ce326 (runs/make-signoff.rst). Several of the
+top's results rest on its routed ECO. Each item below gives the
 figure and the run that showed it, what the flow does about it now, and
 what would remove it. The run records beside this file give the reports.
 
@@ -251,22 +250,14 @@ From runs rel-1 and rel-2
 From runs rel-3 and rel-4
 -------------------------
 
-- The top with the credit change (commit ccf5381) has no sign-off verdict.
-  Run rel-3 was lost with its machine during the top's sign-off, and run
-  rel-4's top ended its flow with -2.67 ps of hold at FF on the scan input
-  of u_broadcast.u_bc_q3_s3's ctrl_out[2]. The eight saturation-flag hops
-  into the credit return (pN s3-credit), segments of the bus plan since
-  that commit, were measured only on that layout (609.1 ps of setup slack
-  at SS at worst, p7), and doc/bus_plan.rst's tables, which give their
-  slack, are still run rel-2's.
 - The routed ECO times the edited database on the source's extracted
   parasitics. A net that a new repeater splits keeps the parasitics of its
   whole wire there, so the loads left on the driver's side are timed later
   than they arrive on the new routes (run rel-4: 57.6 ps from clock to QN
   timed, 29.85 ps routed). Since commit 571872f a scan input left there
-  gets a hold buffer; a functional input left there is still timed on the
-  old wire. In rel-4 no other endpoint missed hold at FF (the next had
-  +8.42 ps).
+  gets a hold buffer (three in rel-4's second routed ECO, after which hold
+  was +9.76 ps at FF); a functional input left there is still timed on the
+  old wire, and in rel-4 none missed.
 - The routed ECO's segment repair found the credit return's s4-sequencer
   segment at 85.84 ps of setup slack in run rel-4 (u_sequencer's
   credit_balance[10], the 11-bit balance of commit ccf5381) and swapped 7
@@ -279,7 +270,15 @@ From runs rel-3 and rel-4
   against 50. The flow's stages keep their databases, so a run can go on
   from its last stage, but only while the build folder lasts; rel-3's was
   lost with its machine.
-- The bench's runs took 70 s in rel-4's partition sign-off (about 39 s on
+- The own checks' flat sessions need about 8 GB each: beside the top's
+  sign-off (8 jobs) on rel-4's machine (47 GB), the scan enable timing
+  check's fast top session was killed for memory and the check failed; run
+  alone it passed. ``make signoff`` starts the own checks one at a time
+  beside the top's sign-off, which this run did not follow.
+- The eco_route log names every hold buffer by the stem it asked for
+  (eco_hold_0): insert_buffer appends a number of its own, so the log's
+  names are not the cells' names in the database.
+- The bench's runs took 70 s in rel-4's partition and top sign-offs (about 39 s on
   the machine of rel-3), over the 40 s at which signoff notes that gatesim
   and mutants grow slow.
 - In run rel-3 the hops' own route ended 2 tracks over (0 in rel-1), and
