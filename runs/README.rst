@@ -402,7 +402,7 @@ this file give the tool's lines, the diagnosis and the fix.
      - make-signoff
    * - rel-4, routed ECO again
      - mdx_top (routed ECO stage again at commit d1ce326, from rel-4's swap ECO, third session)
-     - GDS; SIGNOFF PASS mdx_top (29 passed); every own check passes, the flag hops in the segment check
+     - GDS; SIGNOFF PASS mdx_top (29 passed, and 30 with the release bars); every own check passes, the flag hops in the segment check
      - +30.46 (routed ECO); +30.8 (sign-off)
      - 0
      - +9.76 at FF, +24.64 at SS (routed ECO and sign-off)

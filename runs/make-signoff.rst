@@ -236,6 +236,11 @@ sign-off's other checks, beside its DRC.
    * - Hand-off views and their check
      - 17:06
      - 28 min
+   * - Top release sign-off (``signoff run signoff/mdx_top.toml --release
+       --out build/signoff_release/mdx_top -j 8``, from a script outside the
+       repository)
+     - 17:30
+     - 1 h 32 min
 
 The three scan inputs that the change gave a hold buffer were those beside
 the repeaters of the nets _01980_ (u_broadcast.u_bc_q3_s3's data_out[34],
@@ -296,6 +301,12 @@ build/logs/signoff_top_run.log, notes left out)::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mdx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the release bars, on the same layout and with the renewed
+runs/signoff.csv (build/logs/signoff_top_release.log)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mdx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 runs/signoff.csv holds its 16 figures (setup +30.8 ps at SS, hold +9.76 ps
 at FF, 13,116 synthesised cells, 488.8 mW). Its other figures: port register

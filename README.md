@@ -48,7 +48,7 @@ signoff/mdx_part.limits.toml and signoff/mdx_top.limits.toml.
 | Mutants caught | 85% of all, 70% of control logic | 100% and 100% | 27 of 30 and 17 of 20 |
 | Power, workload at TT | no limit | 59.4 mW | 488.8 mW |
 | DRC, LVS, routing | clean | clean | clean |
-| Full sign-off, both modes | SIGNOFF PASS | PASS (28 passed), and PASS with the release bars (29) | PASS (29 passed) |
+| Full sign-off, both modes | SIGNOFF PASS | PASS (28 passed), and PASS with the release bars (29) | PASS (29 passed), and PASS with the release bars (30) |
 
 The RAMs have typical-only timing views, so every path through them and
 both power figures are estimates.
@@ -57,7 +57,7 @@ both power figures are estimates.
 
 Both levels are signed off at the RTL of this commit, on run rel-4's
 layout: SIGNOFF PASS mdx_part (28 passed, and 29 with the release bars)
-and SIGNOFF PASS mdx_top (29 passed, `--record`). The top
+and SIGNOFF PASS mdx_top (29 passed, and 30 with the release bars). The top
 holds the sequencer's credit change (commit ccf5381, with the bench run
 credit_reload). Rel-4 ran on a machine 2 to 2.5 times slower than rel-1's
 and needed three sessions: its first routed ECO left -2.67 ps of hold at
